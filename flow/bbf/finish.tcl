@@ -65,6 +65,66 @@ foreach inst $floating {
 }
 puts "cells with floating inputs removed: [llength $floating]"
 
+# FILL GUARD
+# conb_1 and and2_0 break npc.2 beside some cells. Their placement padding keeps logic cells a
+# site away, but the filler closed that site with a decap cell, whose nitride poly cut then stood
+# too close (one npc.2 marker in the GDS of run f4). A fill_1, which has no poly, takes each free
+# site beside them before the filler runs.
+set block [ord::get_db_block]
+set guard_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+set site_w [$guard_master getWidth]
+set edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$guard_master getHeight]} {
+    dict set edges "$y,[$box xMax],r" 1
+    dict set edges "$y,[$box xMin],l" 1
+  }
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+proc in_row {rows y x0 x1} {
+  if {![dict exists $rows $y]} {
+    return ""
+  }
+  foreach row [dict get $rows $y] {
+    lassign $row rx0 rx1 orient
+    if {$x0 >= $rx0 && $x1 <= $rx1} {
+      return $orient
+    }
+  }
+  return ""
+}
+set guards 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [$box yMin]
+  foreach {x side} [list [expr {[$box xMin] - $site_w}] r [$box xMax] l] {
+    set edge [expr {$side eq "r" ? [$box xMin] : [$box xMax]}]
+    if {[dict exists $edges "$y,$edge,$side"]} {
+      continue
+    }
+    set orient [in_row $rows $y $x [expr {$x + $site_w}]]
+    if {$orient eq ""} {
+      continue
+    }
+    set guard [odb::dbInst_create $block $guard_master "npc_guard_$guards"]
+    $guard setOrient $orient
+    $guard setLocation $x $y
+    $guard setPlacementStatus FIRM
+    dict set edges "$y,[expr {$x + $site_w}],r" 1
+    dict set edges "$y,$x,l" 1
+    incr guards
+  }
+}
+puts "npc guards placed: $guards"
+
 # FILL
 # The filler takes the widest master that fits, so decap cells fill every gap of three sites or
 # more and the narrow fill cells close what is left.
