@@ -10,7 +10,7 @@ VIEWS = $(BBF_BUILD)/views/bbf.lef $(BBF_BUILD)/views/bbf_slow.lib $(BBF_BUILD)/
 
 route: $(BBF_BUILD)/route.odb
 
-eco: $(BBF_BUILD)/eco.odb
+eco: $(BBF_BUILD)/eco2.odb
 
 final: $(BBF_BUILD)/final.odb
 
@@ -24,24 +24,33 @@ $(BBF_BUILD)/shift_hold.odb: $(BBF_BUILD)/clock.odb constraints/bbf_scan.sdc flo
 $(BBF_BUILD)/route.odb: $(BBF_BUILD)/shift_hold.odb $(BBF_SDC) flow/bbf/route.tcl $(FLOW_LIBRARY)
 	$(OPENROAD) flow/bbf/route.tcl > $(BBF_BUILD)/route.log 2>&1 || { tail -n 30 $(BBF_BUILD)/route.log; exit 1; }
 
-# PARASITICS OF THE ROUTED DESIGN
+# PARASITICS OF THE ROUTED DESIGN AND OF EACH ECO ROUND
 $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
 	BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$*.log; exit 1; }
 
+$(BBF_BUILD)/eco_%.spef: $(BBF_BUILD)/eco.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
+	BBF_EXTRACT_STAGE=eco BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_eco_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_eco_$*.log; exit 1; }
+
 # ECO
-# Shift-mode hold first, then the functional repairs, which route both sessions' changes.
-ECO_INPUTS = $(BBF_BUILD)/route_slow.spef $(BBF_BUILD)/route_fast.spef flow/bbf/eco.tcl $(FLOW_LIBRARY)
+# Two rounds, each with shift-mode hold first and then the functional repairs, which route both
+# sessions' changes. The second round starts from the extraction of the first one's wires.
+ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
 
-$(BBF_BUILD)/eco_scan.odb: $(BBF_BUILD)/route.odb constraints/bbf_scan.sdc $(ECO_INPUTS)
-	BBF_ECO_MODE=scan $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco_scan.log; exit 1; }
+$(BBF_BUILD)/eco_scan.odb: $(BBF_BUILD)/route.odb $(BBF_BUILD)/route_slow.spef $(BBF_BUILD)/route_fast.spef $(ECO_INPUTS)
+	BBF_ECO_MODE=scan BBF_ECO_FROM=route BBF_ECO_NAME=eco $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco_scan.log; exit 1; }
 
-$(BBF_BUILD)/eco.odb: $(BBF_BUILD)/eco_scan.odb $(BBF_SDC) $(ECO_INPUTS)
-	BBF_ECO_MODE=func $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco.log; exit 1; }
+$(BBF_BUILD)/eco.odb: $(BBF_BUILD)/eco_scan.odb
+	BBF_ECO_MODE=func BBF_ECO_FROM=route BBF_ECO_NAME=eco $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco.log; exit 1; }
+
+$(BBF_BUILD)/eco2_scan.odb: $(BBF_BUILD)/eco.odb $(BBF_BUILD)/eco_slow.spef $(BBF_BUILD)/eco_fast.spef $(ECO_INPUTS)
+	BBF_ECO_MODE=scan BBF_ECO_FROM=eco BBF_ECO_NAME=eco2 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco2_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco2_scan.log; exit 1; }
+
+$(BBF_BUILD)/eco2.odb: $(BBF_BUILD)/eco2_scan.odb
+	BBF_ECO_MODE=func BBF_ECO_FROM=eco BBF_ECO_NAME=eco2 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco2.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco2.log; exit 1; }
 
 # FILL AND HAND-OFF FILES
-# The ECO stage has not yet routed clean (its trial on run f1 left 1,429 router markers after
-# 64 iterations), so fill starts from the routed database.
-BBF_FINISH_FROM ?= route
+# The fill starts from the second ECO round; BBF_FINISH_FROM=route or eco starts earlier.
+BBF_FINISH_FROM ?= eco2
 export BBF_FINISH_FROM
 
 $(BBF_BUILD)/final.odb: $(BBF_BUILD)/$(BBF_FINISH_FROM).odb flow/bbf/finish.tcl $(FLOW_LIBRARY)

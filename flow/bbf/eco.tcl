@@ -3,9 +3,14 @@ source [file join [file dirname [info script]] setup.tcl]
 # The ECO runs twice, one mode a session, because the sign-off SDC is read once a session.
 # Shift mode mends hold on the paths that only shift times, and places its buffers. The
 # functional session then repairs slew, capacitance, setup and hold, and routes every change.
+# A round starts from a routed stage and its extracted parasitics (BBF_ECO_FROM) and writes
+# NAME_scan and NAME (BBF_ECO_NAME). The second round starts from the first one's result:
+# the first round's new wires differ from what it estimated (run f4, below).
 set mode $::env(BBF_ECO_MODE)
-set start [dict get {scan route func eco_scan} $mode]
-set changed_file $build_dir/eco_scan_changed.txt
+set from [expr {[info exists ::env(BBF_ECO_FROM)] ? $::env(BBF_ECO_FROM) : "route"}]
+set eco_stage [expr {[info exists ::env(BBF_ECO_NAME)] ? $::env(BBF_ECO_NAME) : "eco"}]
+set start [dict get [list scan $from func ${eco_stage}_scan] $mode]
+set changed_file $build_dir/${eco_stage}_scan_changed.txt
 
 # DATABASE AND PARASITICS
 # The routed design's parasitics come from extract.tcl. Extraction in this session drops the
@@ -16,9 +21,17 @@ read_db $build_dir/$start.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
-dict for {corner name} $corners {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+# Estimates from placement come first: once set, they stand in for the extracted values on
+# every net that a repair changes. Without them such a net had no wire at all (EST-0027), and
+# the first round on run f4 reported +0.017 ns where the sign-off extraction of its result read
+# -0.966 ns. Estimates from the incremental global route stopped repair_design (RSZ-0074).
+proc read_parasitics {source} {
+  estimate_parasitics $source
+  dict for {corner name} $::corners {
+    read_spef -corner $corner $::build_dir/${::from}_$corner.spef
+  }
 }
+read_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [dict get [list scan $root/constraints/bbf_scan.sdc func $sdc_func] $mode]
 report_worst_slack -max
@@ -40,10 +53,86 @@ set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
+
+# SRAM CLOCK PINS
+# A leaf that clocks registers and an SRAM clock pin also drives the wire to that pin, which can
+# lie on the far edge of the macro: in run f4 the link SRAM's clk0 pin, about 430 um from its
+# leaf, gave the 21 registers on that leaf a clock edge of 174 ps at typical against 150. Each
+# such pin gets a driver of its own, of the leaf's master, beside the leaf and on the leaf's
+# input, so that its arrival stays near the leaf's and the registers' wire ends at the leaf.
+# Pins nearer than the reach below keep their leaf.
+set macro_clock_reach 200.0
+proc split_macro_clock_pins {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set driver NULL
+      set others 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        } elseif {[$pin getInst] ne $inst} {
+          incr others
+        }
+      }
+      if {$driver eq "NULL" || $others == 0} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set pin_box [$iterm getBBox]
+      set leaf_box [$leaf getBBox]
+      set distance [expr {(abs([$pin_box xMin] + [$pin_box xMax] - [$leaf_box xMin] - [$leaf_box xMax])
+                          + abs([$pin_box yMin] + [$pin_box yMax] - [$leaf_box yMin] - [$leaf_box yMax]))
+                          / 2000.0}]
+      if {$distance < $::macro_clock_reach} {
+        continue
+      }
+      set input NULL
+      foreach pin [$leaf getITerms] {
+        if {[$pin isInputSignal]} {
+          set input [$pin getNet]
+        }
+      }
+      if {$input eq "NULL"} {
+        error "leaf [$leaf getName] of [$inst getName]/[[$iterm getMTerm] getName] has no input net"
+      }
+      set label "[string map {. _ \\ {} \[ _ \] _} [$inst getName]]_[[$iterm getMTerm] getName]"
+      set buffer [odb::dbInst_create $::block [$leaf getMaster] "macro_clock_$label"]
+      set output [odb::dbNet_create $::block "macro_clock_net_$label"]
+      $output setSigType CLOCK
+      $buffer setLocation {*}[$leaf getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $input
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $output
+        }
+      }
+      $iterm disconnect
+      $iterm connect $output
+      puts "[$inst getName]/[[$iterm getMTerm] getName]: own driver [$buffer getName] beside [$leaf getName], [format %.0f $distance] um from the pin ($others other pins on the leaf)"
+      lappend leaves [$leaf getName]
+    }
+  }
+  return $leaves
+}
+
+set split_leaves {}
 if {$mode eq "func"} {
   global_route -start_incremental -allow_congestion
-  repair_design_with_scan_nets
-  repair_timing -setup -hold -hold_margin 0.03
+  # Margins for what the router's detours add to the estimates of the changed nets
+  repair_design_with_scan_nets -slew_margin 10 -cap_margin 10
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.03
+  # After the repairs: made before them, the new nets stopped repair_design (EST-0104)
+  set split_leaves [split_macro_clock_pins]
 } else {
   repair_timing -hold -hold_margin 0.03
 }
@@ -84,14 +173,14 @@ if {$mode eq "scan"} {
   set output [open $changed_file w]
   puts $output [join $changed \n]
   close $output
-  save_stage eco_scan
+  save_stage ${eco_stage}_scan
   exit
 }
 
 # WIRES OF THE CHANGED CELLS
 # Every net of a new, resized or moved cell of either session is routed again.
 set input [open $changed_file]
-set changed [lsort -unique [list {*}$changed {*}[split [string trim [read $input]] \n]]]
+set changed [lsort -unique [list {*}$changed {*}$split_leaves {*}[split [string trim [read $input]] \n]]]
 close $input
 
 proc destroy_wires {inst} {
@@ -114,7 +203,7 @@ foreach name $changed {
   }
 }
 puts "wires removed for routing again: $touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${eco_stage}_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
@@ -123,7 +212,7 @@ global_connect
 proc route_changes {} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::build_dir/${::eco_stage}_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -149,20 +238,20 @@ proc route_changes {} {
 route_changes
 
 # ANTENNAS
-set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
 for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
   repair_antennas -iterations 5 -ratio_margin 30
   route_changes
-  set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+  set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
 }
 
-set drc_report [open $build_dir/eco_drc.rpt]
+set drc_report [open $build_dir/${eco_stage}_drc.rpt]
 set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 
-save_stage eco
-set report [open $build_dir/eco.rpt a]
+save_stage $eco_stage
+set report [open $build_dir/$eco_stage.rpt a]
 puts $report "drc_markers $drc_markers"
 puts $report "antenna_nets $antenna_nets"
 close $report

@@ -79,10 +79,10 @@ proc set_cell_padding {} {
 # slew limit on 2,684 pins (run f1). The case analysis is lifted for the repair and set again
 # as the SDC sets it. scan_clk stays held: the functional SDC has no clock on it, and the clock
 # stage finds the root muxes on its unbuffered net.
-proc repair_design_with_scan_nets {} {
+proc repair_design_with_scan_nets {args} {
   set ports [get_ports {scan_mode scan_en scan_in*}]
   unset_case_analysis $ports
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 $ports
 }
 
