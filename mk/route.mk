@@ -10,7 +10,7 @@ VIEWS = $(BBF_BUILD)/views/bbf.lef $(BBF_BUILD)/views/bbf_slow.lib $(BBF_BUILD)/
 
 route: $(BBF_BUILD)/route.odb
 
-eco: $(BBF_BUILD)/eco2.odb
+eco: $(BBF_BUILD)/eco3.odb
 
 final: $(BBF_BUILD)/final.odb
 
@@ -31,9 +31,12 @@ $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LI
 $(BBF_BUILD)/eco_%.spef: $(BBF_BUILD)/eco.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
 	BBF_EXTRACT_STAGE=eco BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_eco_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_eco_$*.log; exit 1; }
 
+$(BBF_BUILD)/eco2_%.spef: $(BBF_BUILD)/eco2.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
+	BBF_EXTRACT_STAGE=eco2 BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_eco2_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_eco2_$*.log; exit 1; }
+
 # ECO
-# Two rounds, each with shift-mode hold first and then the functional repairs, which route both
-# sessions' changes. The second round starts from the extraction of the first one's wires.
+# Three rounds, each with shift-mode hold first and then the functional repairs, which route both
+# sessions' changes. Each later round starts from the extraction of the one before.
 ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
 
 $(BBF_BUILD)/eco_scan.odb: $(BBF_BUILD)/route.odb $(BBF_BUILD)/route_slow.spef $(BBF_BUILD)/route_fast.spef $(ECO_INPUTS)
@@ -48,9 +51,15 @@ $(BBF_BUILD)/eco2_scan.odb: $(BBF_BUILD)/eco.odb $(BBF_BUILD)/eco_slow.spef $(BB
 $(BBF_BUILD)/eco2.odb: $(BBF_BUILD)/eco2_scan.odb
 	BBF_ECO_MODE=func BBF_ECO_FROM=eco BBF_ECO_NAME=eco2 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco2.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco2.log; exit 1; }
 
+$(BBF_BUILD)/eco3_scan.odb: $(BBF_BUILD)/eco2.odb $(BBF_BUILD)/eco2_slow.spef $(BBF_BUILD)/eco2_fast.spef $(ECO_INPUTS)
+	BBF_ECO_MODE=scan BBF_ECO_FROM=eco2 BBF_ECO_NAME=eco3 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco3_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco3_scan.log; exit 1; }
+
+$(BBF_BUILD)/eco3.odb: $(BBF_BUILD)/eco3_scan.odb
+	BBF_ECO_MODE=func BBF_ECO_FROM=eco2 BBF_ECO_NAME=eco3 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco3.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco3.log; exit 1; }
+
 # FILL AND HAND-OFF FILES
-# The fill starts from the second ECO round; BBF_FINISH_FROM=route or eco starts earlier.
-BBF_FINISH_FROM ?= eco2
+# The fill starts from the third ECO round; BBF_FINISH_FROM=route, eco or eco2 starts earlier.
+BBF_FINISH_FROM ?= eco3
 export BBF_FINISH_FROM
 
 $(BBF_BUILD)/final.odb: $(BBF_BUILD)/$(BBF_FINISH_FROM).odb flow/bbf/finish.tcl $(FLOW_LIBRARY)

@@ -78,7 +78,7 @@ proc split_macro_clock_pins {} {
       foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
           set driver $pin
-        } elseif {[$pin getInst] ne $inst} {
+        } elseif {[$pin getInst] ne $inst && ![string match *__diode* [[[$pin getInst] getMaster] getName]]} {
           incr others
         }
       }
@@ -125,12 +125,110 @@ proc split_macro_clock_pins {} {
   return $leaves
 }
 
+# LOADS BEYOND THE EXTRACTED SLEW AND CAPACITANCE LIMITS
+# repair_design judges slew at the driver and on its own wire estimate, so nets whose far loads
+# pass the limit on the extracted wires stayed (run f4, second ECO round: 276 pins at ss, up to
+# 1.89 ns, behind drivers at 1.24 ns; capacitance on 11 pins, SRAM dout1 pins among them). Such
+# a net, measured on the extraction before any repair, gives its farther half of loads to a
+# buffer at their centroid (a single one: a repeater half way to it).
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set bterm [sta::sta_to_db_port [get_ports [get_full_name $pin]]]
+    set box [$bterm getBBox]
+  } else {
+    set box [$iterm getBBox]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+proc capacitance_violators {} {
+  set file $::build_dir/${::eco_stage}_capacitance.rpt
+  report_check_types -max_capacitance -violators -corner slow > $file
+  set input [open $file]
+  set pins {}
+  foreach line [split [read $input] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $input
+  return [lsort -unique $pins]
+}
+proc split_loads {slew_limit share buffer_cell} {
+  set count 0
+  set over_cap [dict create]
+  foreach pin [capacitance_violators] {
+    dict set over_cap $pin 1
+  }
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $share * $slew_limit && ![dict exists $over_cap [get_full_name $driver]]} {
+      continue
+    }
+    set origin [pin_xy $driver]
+    set placed {}
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      lappend placed [list $load [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}] $x $y]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set far [lrange $placed [expr {[llength $placed] / 2}] end]
+    # An SRAM output gives all its loads to a buffer beside its pin.
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    if {$driver_iterm eq "NULL" || $driver_iterm eq ""} {
+      continue
+    }
+    set macro_driver [[$driver_iterm getInst] isBlock]
+    if {$macro_driver} {
+      set far $placed
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach item $far {
+      lappend pins [lindex $item 0]
+      set sx [expr {$sx + [lindex $item 2]}]
+      set sy [expr {$sy + [lindex $item 3]}]
+    }
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+    if {$macro_driver} {
+      lassign $origin x y
+    } elseif {[llength $far] == 1} {
+      set x [expr {($x + [lindex $origin 0]) / 2.0}]
+      set y [expr {($y + [lindex $origin 1]) / 2.0}]
+    }
+    puts [format "load split: %s, %d loads, worst load slew %.2f ns, %d to a buffer at (%.1f, %.1f)" [get_full_name $driver] [llength $loads] $worst [llength $pins] $x $y]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] -buffer_name "load_split_$count" -net_name "load_split_net_$count"
+    incr count
+  }
+  return $count
+}
+
 set split_leaves {}
 if {$mode eq "func"} {
   global_route -start_incremental -allow_congestion
-  # Margins for what the router's detours add to the estimates of the changed nets
+  puts "nets split: [split_loads 1.5 0.95 sky130_fd_sc_hd__buf_8]"
+  # Margins for what the router's detours add to the estimates of the changed nets. The
+  # second round on run f4 repaired setup to +0.130 ns with a margin of 0.1 ns, and the
+  # extraction of its wires read -0.140 ns.
   repair_design_with_scan_nets -slew_margin 10 -cap_margin 10
-  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.03
+  repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
   # After the repairs: made before them, the new nets stopped repair_design (EST-0104)
   set split_leaves [split_macro_clock_pins]
 } else {
@@ -241,7 +339,9 @@ route_changes
 set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
 for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
-  repair_antennas -iterations 5 -ratio_margin 30
+  # One iteration a round: on a detailed route the repair warns against more (GRT-0121), and the
+  # second round on run f4 put 22 more diodes on the same nets in each of its last three.
+  repair_antennas -iterations 1 -ratio_margin 30
   route_changes
   set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
 }
