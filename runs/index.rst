@@ -168,3 +168,23 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0 router markers, 1 npc.2
      - 738,560
      - f4_third_full_run.rst
+   * - e1
+     - 5485ea3
+     - ECO round 1 on f4, GDS and sign-off
+     - -0.966
+     - -1.80
+     - +0.03
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 739,791
+     - e_eco_rounds.rst
+   * - e2
+     - 4e5c6e4
+     - ECO round 2 on e1, GDS and sign-off
+     - -0.140
+     - -0.14
+     - +0.03
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 741,541
+     - e_eco_rounds.rst

@@ -1,0 +1,157 @@
+e1, e2, e3: ECO rounds on run f4
+=================================
+
+Runs e1, e2 and e3 are the first, second and third ECO rounds below.
+
+The ECO stage (``flow/bbf/eco.tcl``) on the routed database of run f4 (flow of commit
+b593ae9), each round in two sessions (shift-mode hold, then the functional repairs and the
+routing of every change), 12 threads, in a build folder of its own. Each round was filled by
+``flow/bbf/finish.tcl`` of commit 358dce1 (which places a fill_1 beside each conb_1 and and2_0
+before the filler: 247 in each fill), streamed, and signed off by ``signoff run signoff/bbf.toml
+-j 14 --record`` (both modes, ss, tt and ff). Figures from the repair commands are their own,
+on the extraction, and not sign-off's.
+
+Round 1 (run e1)
+----------------
+
+Script of commit 5485ea3; the parasitics were the sign-off command's SPEF of f4 at ss and ff,
+copied in as ``route_slow.spef`` and ``route_fast.spef``.
+
+- Shift mode: 10 hold buffers, scan hold from -0.049 to +0.030 ns.
+- Functional: ``repair_design`` cleared 160 slew and 31 capacitance misses (110 cells resized,
+  25 buffers); ``repair_timing`` took setup from -0.809 to +0.017 ns; 148 cells new, resized
+  or moved and 390 nets routed again; detailed route 5,439 markers to 0; one antenna round
+  (14 nets, 115 diodes) routed to 0; 2,579 s; utilization 47.00%.
+- Sign-off: SIGNOFF FAIL, 24 passed. Antenna and drc failed only on their pending rows (the
+  fill's guards removed the npc.2 marker; no net over the antenna ratio), and the rows are
+  removed. Scan hold met at ff. Open: setup -0.966 ns at ss on 5 endpoints
+  (``phase[1]_reg`` to ``rd_b_rdata[24]_reg``), clock-pin edge 173.69 ps at typical on 21
+  pins, slew at ss on 456 pins (up to 5.17 ns, behind clkbuf_1 repeaters that the ECO had
+  added), capacitance at ss on 26 pins.
+
+Diagnosis. Our own STA of the result with the sign-off SPEF gave the sign-off figure to the
+picosecond (-0.966 ns), so the gap lay in the ECO's view of what it changed. Every net that a
+repair touched lost its extracted parasitics and, with no estimate set, was timed with no wire
+at all (EST-0027 in the log): ``repair_design`` chose clkbuf_1 repeaters for wires of up to
+285 fF, and ``repair_timing`` saw +0.017 ns. The 21 clock pins over 150 ps share the leaf
+``clkbuf_leaf_126_core_root_clk`` with the link SRAM's clk0 pin, which lies 453 um away on the
+far edge of the macro; the SRAM pin itself loads only 6.9 fF.
+
+Round 2 (run e2)
+----------------
+
+Script with estimates from placement under the SPEF (changed nets are estimated, not
+wireless), margins of 10% on slew and capacitance and 0.1 ns on setup, an own driver beside
+the leaf for each SRAM clock pin more than 200 um from the leaf that it shares with other
+pins (4 pins: clk0 of banks 2, 6 and 7 and of the link SRAM), and the parasitics of round 1
+extracted by ``flow/bbf/extract.tcl``.
+
+- Shift mode: no hold miss, no change.
+- Functional: start WNS -0.97 ns, TNS -1.80 ns. ``repair_design`` 216 slew and 42 capacitance
+  misses (139 resized, 42 buffers); ``repair_timing`` -0.324 to +0.130 ns (4 cells sized up);
+  no hold miss. 189 cells new, resized or moved, the largest move 152.3 um; 518 wires removed.
+  Detailed route 6,339, 1,215, 956, 167, 96, 46, 37, 37, 0 markers; one antenna round (13
+  nets) added 202 diodes over five iterations, 22 of them on the same nets in each of the last
+  three, with the warning that on a detailed route one iteration is meant (GRT-0121); its
+  detailed route 2,419 to 0 markers. 0 markers, 0 antenna nets, utilization 47.02%, 2,340 s.
+- Sign-off: SIGNOFF FAIL, 26 passed; clocks failed only on its pending row (the split SRAM
+  clock pins took the 21 pins under 150 ps), now removed; DRC 0 markers, LVS passes; open:
+  setup -0.140 ns at ss on 1 endpoint, slew at ss on 276 pins (up to 1.89 ns), capacitance on
+  11 pins at ss and 7 at tt.
+
+Diagnosis. The remaining slew misses lie on the far loads of long nets whose driver is inside
+the limit (``place7659/X`` at 1.24 ns drives 34 loads that see up to 1.60 ns):
+``repair_design`` judges the driver on its own wire estimate and left them. The capacitance
+misses are 2 register outputs and 9 SRAM dout1 pins (up to 33 fF against the view's 27.56 fF).
+Setup: the repair saw +0.130 ns and the extraction of its wires read -0.140 ns, a gap of
+0.27 ns on the repaired path.
+
+Round 3 (run e3)
+----------------
+
+Script of this record's commit: before any repair, each net whose worst load on the extraction
+is over 95% of the slew limit, or whose driver is over its capacitance limit, gives its farther
+half of loads to a buf_8 at their centroid (a single far load: half way to it; an SRAM output:
+all its loads, beside the pin); a setup margin of 0.3 ns; one antenna iteration a round.
+
+- Shift mode: no hold miss, no change.
+- Functional: start WNS -0.14 ns; 46 nets split; ``repair_design`` 31 slew and 11
+  capacitance misses (6 resized, 5 buffers); ``repair_timing`` -0.105 to +0.347 ns on 10
+  endpoints (14 resized, 2 buffers); no hold miss.
+
+Sign-off of each round
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f4 (routed)
+     - Round 1
+     - Round 2
+     - Round 3
+   * - Verdict
+     - FAIL, 23 passed
+     - FAIL, 24 passed
+     - FAIL, 26 passed (clocks failed only on its pending row)
+     -
+   * - Setup at ss
+     - -1.165 ns, 9 endpoints
+     - -0.966 ns, 5 endpoints
+     - -0.140 ns, 1 endpoint
+     -
+   * - Scan hold at ff
+     - -0.049 ns, 10 endpoints
+     - met
+     - met
+     -
+   * - Slew at ss (pins, worst)
+     - 1,443, 3.50 ns
+     - 456, 5.17 ns
+     - 276, 1.89 ns
+     -
+   * - Capacitance at ss (pins)
+     - 127
+     - 26
+     - 11
+     -
+   * - Clock-pin edge at tt
+     - 173.8 ps, 21 pins
+     - 173.69 ps, 21 pins
+     - passes
+     -
+   * - Antenna nets
+     - 1
+     - 0
+     - 0
+     -
+   * - DRC markers
+     - 1 (npc.2)
+     - 0
+     - 0
+     -
+   * - LVS
+     - passes
+     - passes
+     - passes
+     -
+   * - core_clk, scan_clk insertion (project's script, ss)
+     - 5.18, 5.23 ns
+     -
+     - 5.14, 5.19 ns
+     -
+   * - core_clk, scan_clk skew
+     - 1.13, 1.33 ns
+     -
+     - 1.09, 1.28 ns
+     -
+   * - Utilization
+     - 46.97%
+     - 47.00%
+     - 47.02%
+     -
+   * - Scan shift, 16 chains of the final netlist
+     - 16 passed
+     - 16 passed
+     - 16 passed
+     -
