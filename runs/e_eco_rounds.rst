@@ -69,15 +69,30 @@ Setup: the repair saw +0.130 ns and the extraction of its wires read -0.140 ns, 
 Round 3 (run e3)
 ----------------
 
-Script of this record's commit: before any repair, each net whose worst load on the extraction
+Script of commit c79b490: before any repair, each net whose worst load on the extraction
 is over 95% of the slew limit, or whose driver is over its capacitance limit, gives its farther
 half of loads to a buf_8 at their centroid (a single far load: half way to it; an SRAM output:
 all its loads, beside the pin); a setup margin of 0.3 ns; one antenna iteration a round.
 
 - Shift mode: no hold miss, no change.
-- Functional: start WNS -0.14 ns; 46 nets split; ``repair_design`` 31 slew and 11
-  capacitance misses (6 resized, 5 buffers); ``repair_timing`` -0.105 to +0.347 ns on 10
-  endpoints (14 resized, 2 buffers); no hold miss.
+- Functional: start WNS -0.14 ns; 46 nets split (9 of them SRAM dout1 pins); ``repair_design``
+  31 slew and 11 capacitance misses (6 resized, 5 buffers); ``repair_timing`` -0.105 to
+  +0.347 ns on 10 endpoints (14 resized, 2 buffers); no hold miss. 73 cells new, resized or
+  moved, the largest move 209.6 um (the repeater half way along the net of ``place4615/X``,
+  asked for at (1996.2, 1500.2) um and legalized that far away); 116 wires removed. Detailed route to 0 markers; no net over
+  the antenna ratio after it, so no antenna round; utilization 47.04%; 1,716 s.
+- Sign-off: SIGNOFF FAIL; slack failed only on its pending row (setup met, WNS +0.120 ns at
+  ss; hold +0.031 ns at ff), now removed; clocks, antenna, lvs pass; DRC 0 markers (4,304 s); open:
+  electrical only, slew over 1.5 ns on 43 pins at ss and 10 at tt (up to 2.96 ns) and
+  capacitance on 2 pins at ss.
+
+Diagnosis. Of the nets split, those in the channel above the banks (y about 1,500 um) came
+out with longer wires than the split assumed: ``place7671/X`` (buf_6, 19 loads at 1.52 ns in
+e2) now drives 9 loads and the new buffer with 643.2 fF and 2.96 ns at the buffer's input;
+``place5970/X`` and ``place4641/X`` stay over the limit. The remaining SRAM pin is
+``u_banks.g_bank[0].u_bank.u_sram/dout1[16]`` at 28.72 fF against 27.56. Not tried here: a
+fourth round that sizes such drivers up instead of splitting them in the channel, and a
+repeater location checked for free sites before the legalizer moves it.
 
 Sign-off of each round
 ----------------------
@@ -94,64 +109,64 @@ Sign-off of each round
      - FAIL, 23 passed
      - FAIL, 24 passed
      - FAIL, 26 passed (clocks failed only on its pending row)
-     -
+     - FAIL, 27 passed (slack failed only on its pending row)
    * - Setup at ss
      - -1.165 ns, 9 endpoints
      - -0.966 ns, 5 endpoints
      - -0.140 ns, 1 endpoint
-     -
+     - met, +0.120 ns
    * - Scan hold at ff
      - -0.049 ns, 10 endpoints
      - met
      - met
-     -
+     - met
    * - Slew at ss (pins, worst)
      - 1,443, 3.50 ns
      - 456, 5.17 ns
      - 276, 1.89 ns
-     -
+     - 43, 2.96 ns
    * - Capacitance at ss (pins)
      - 127
      - 26
      - 11
-     -
+     - 2
    * - Clock-pin edge at tt
      - 173.8 ps, 21 pins
      - 173.69 ps, 21 pins
      - passes
-     -
+     - passes
    * - Antenna nets
      - 1
      - 0
      - 0
-     -
+     - 0
    * - DRC markers
      - 1 (npc.2)
      - 0
      - 0
-     -
+     - 0
    * - LVS
      - passes
      - passes
      - passes
-     -
+     - passes
    * - core_clk, scan_clk insertion (project's script, ss)
      - 5.18, 5.23 ns
      -
      - 5.14, 5.19 ns
-     -
+     - 5.15, 5.20 ns
    * - core_clk, scan_clk skew
      - 1.13, 1.33 ns
      -
      - 1.09, 1.28 ns
-     -
-   * - Utilization
-     - 46.97%
+     - 1.10, 1.29 ns
+   * - Utilization (stage report)
+     - 46.98%
      - 47.00%
      - 47.02%
-     -
+     - 47.04%
    * - Scan shift, 16 chains of the final netlist
      - 16 passed
      - 16 passed
      - 16 passed
-     -
+     - 16 passed

@@ -188,3 +188,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0 router markers, 0 DRC markers
      - 741,541
      - e_eco_rounds.rst
+   * - e3
+     - c79b490
+     - ECO round 3 on e2, GDS and sign-off
+     - +0.120
+     - 0
+     - +0.031 (ff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 742,562
+     - e_eco_rounds.rst
