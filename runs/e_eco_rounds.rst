@@ -94,6 +94,25 @@ e2) now drives 9 loads and the new buffer with 643.2 fF and 2.96 ns at the buffe
 fourth round that sizes such drivers up instead of splitting them in the channel, and a
 repeater location checked for free sites before the legalizer moves it.
 
+Round 4 trial (not filled, not signed off)
+------------------------------------------
+
+A copy of the script of commit c79b490, not committed, on e3's database and its own
+extraction (``flow/bbf/extract.tcl``): a net over the limits whose driver is a buffer below
+buf_16 has the driver sized up to buf_16 instead of being split; the shift-mode session was
+skipped (none of rounds 2 and 3 changed anything there). A first attempt that sized the
+drivers in the middle of the splits stopped with EST-0104; sizing them after the splits ran.
+
+- 8 drivers sized up (``place7671``, ``place5970``, ``place4641`` among them), 3 nets split
+  (one SRAM dout1 pin); ``repair_design`` 29 slew and 10 capacitance misses, 1 buffer; setup
+  repaired with the 0.3 ns margin; detailed route 871 to 0 markers; one antenna round (3
+  nets) routed to 0; utilization 47.04%; 1,383 s.
+- Our own STA at ss on our extraction of the result (not sign-off's): no pin over its
+  capacitance limit; slew over 1.5 ns on 90 pins of two nets, ``wire10732/X`` (buf_16, 78
+  loads, up to 1.98 ns) and ``_42004_/X`` (mux2_8, 12 pins, up to 1.58 ns); WNS +0.27 ns.
+  Sizing up cleared the nets it touched, and the slew misses moved to nets it did not: a
+  large-fanout net left behind one repeater, and a mux output with 13 loads.
+
 Sign-off of each round
 ----------------------
 
