@@ -110,8 +110,8 @@ drivers in the middle of the splits stopped with EST-0104; sizing them after the
 - Our own STA at ss on our extraction of the result (not sign-off's): no pin over its
   capacitance limit; slew over 1.5 ns on 90 pins of two nets, ``wire10732/X`` (buf_16, 78
   loads, up to 1.98 ns) and ``_42004_/X`` (mux2_8, 12 pins, up to 1.58 ns); WNS +0.27 ns.
-  Sizing up cleared the nets it touched, and the slew misses moved to nets it did not: a
-  large-fanout net left behind one repeater, and a mux output with 13 loads.
+  None of the eight sized drivers is among them; which stage put 78 loads on ``wire10732``
+  was not traced.
 
 Sign-off of each round
 ----------------------
