@@ -29,7 +29,7 @@ copied in as ``route_slow.spef`` and ``route_fast.spef``.
   pins, slew at ss on 456 pins (up to 5.17 ns, behind clkbuf_1 repeaters that the ECO had
   added), capacitance at ss on 26 pins.
 
-Diagnosis. Our own STA of the result with the sign-off SPEF gave the sign-off figure to the
+Diagnosis. OpenSTA in OpenROAD on the result with the sign-off SPEF gave the sign-off figure to the
 picosecond (-0.966 ns), so the gap lay in the ECO's view of what it changed. Every net that a
 repair touched lost its extracted parasitics and, with no estimate set, was timed with no wire
 at all (EST-0027 in the log): ``repair_design`` chose clkbuf_1 repeaters for wires of up to
@@ -107,7 +107,7 @@ drivers in the middle of the splits stopped with EST-0104; sizing them after the
   (one SRAM dout1 pin); ``repair_design`` 29 slew and 10 capacitance misses, 1 buffer; setup
   repaired with the 0.3 ns margin; detailed route 871 to 0 markers; one antenna round (3
   nets) routed to 0; utilization 47.04%; 1,383 s.
-- Our own STA at ss on our extraction of the result (not sign-off's): no pin over its
+- OpenSTA in OpenROAD at ss on the flow's extraction of the result (not sign-off's): no pin over its
   capacitance limit; slew over 1.5 ns on 90 pins of two nets, ``wire10732/X`` (buf_16, 78
   loads, up to 1.98 ns) and ``_42004_/X`` (mux2_8, 12 pins, up to 1.58 ns); WNS +0.27 ns.
   None of the eight sized drivers is among them; which stage put 78 loads on ``wire10732``
