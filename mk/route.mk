@@ -10,7 +10,7 @@ VIEWS = $(BBF_BUILD)/views/bbf.lef $(BBF_BUILD)/views/bbf_slow.lib $(BBF_BUILD)/
 
 route: $(BBF_BUILD)/route.odb
 
-eco: $(BBF_BUILD)/eco3.odb
+eco: $(BBF_BUILD)/eco5.odb
 
 final: $(BBF_BUILD)/final.odb
 
@@ -28,38 +28,31 @@ $(BBF_BUILD)/route.odb: $(BBF_BUILD)/shift_hold.odb $(BBF_SDC) flow/bbf/route.tc
 $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
 	BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$*.log; exit 1; }
 
-$(BBF_BUILD)/eco_%.spef: $(BBF_BUILD)/eco.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
-	BBF_EXTRACT_STAGE=eco BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_eco_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_eco_$*.log; exit 1; }
-
-$(BBF_BUILD)/eco2_%.spef: $(BBF_BUILD)/eco2.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
-	BBF_EXTRACT_STAGE=eco2 BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_eco2_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_eco2_$*.log; exit 1; }
-
 # ECO
-# Three rounds, each with shift-mode hold first and then the functional repairs, which route both
+# Five rounds, each with shift-mode hold first and then the functional repairs, which route both
 # sessions' changes. Each later round starts from the extraction of the one before.
 ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
 
-$(BBF_BUILD)/eco_scan.odb: $(BBF_BUILD)/route.odb $(BBF_BUILD)/route_slow.spef $(BBF_BUILD)/route_fast.spef $(ECO_INPUTS)
-	BBF_ECO_MODE=scan BBF_ECO_FROM=route BBF_ECO_NAME=eco $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco_scan.log; exit 1; }
+define eco_round
+$(BBF_BUILD)/$(1)_scan.odb: $(BBF_BUILD)/$(2).odb $(BBF_BUILD)/$(2)_slow.spef $(BBF_BUILD)/$(2)_fast.spef $(ECO_INPUTS)
+	BBF_ECO_MODE=scan BBF_ECO_FROM=$(2) BBF_ECO_NAME=$(1) $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/$(1)_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/$(1)_scan.log; exit 1; }
 
-$(BBF_BUILD)/eco.odb: $(BBF_BUILD)/eco_scan.odb
-	BBF_ECO_MODE=func BBF_ECO_FROM=route BBF_ECO_NAME=eco $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco.log; exit 1; }
+$(BBF_BUILD)/$(1).odb: $(BBF_BUILD)/$(1)_scan.odb
+	BBF_ECO_MODE=func BBF_ECO_FROM=$(2) BBF_ECO_NAME=$(1) $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/$(1).log 2>&1 || { tail -n 30 $(BBF_BUILD)/$(1).log; exit 1; }
 
-$(BBF_BUILD)/eco2_scan.odb: $(BBF_BUILD)/eco.odb $(BBF_BUILD)/eco_slow.spef $(BBF_BUILD)/eco_fast.spef $(ECO_INPUTS)
-	BBF_ECO_MODE=scan BBF_ECO_FROM=eco BBF_ECO_NAME=eco2 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco2_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco2_scan.log; exit 1; }
+$(BBF_BUILD)/$(1)_%.spef: $(BBF_BUILD)/$(1).odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
+	BBF_EXTRACT_STAGE=$(1) BBF_EXTRACT_CORNER=$$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$(1)_$$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$(1)_$$*.log; exit 1; }
+endef
 
-$(BBF_BUILD)/eco2.odb: $(BBF_BUILD)/eco2_scan.odb
-	BBF_ECO_MODE=func BBF_ECO_FROM=eco BBF_ECO_NAME=eco2 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco2.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco2.log; exit 1; }
-
-$(BBF_BUILD)/eco3_scan.odb: $(BBF_BUILD)/eco2.odb $(BBF_BUILD)/eco2_slow.spef $(BBF_BUILD)/eco2_fast.spef $(ECO_INPUTS)
-	BBF_ECO_MODE=scan BBF_ECO_FROM=eco2 BBF_ECO_NAME=eco3 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco3_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco3_scan.log; exit 1; }
-
-$(BBF_BUILD)/eco3.odb: $(BBF_BUILD)/eco3_scan.odb
-	BBF_ECO_MODE=func BBF_ECO_FROM=eco2 BBF_ECO_NAME=eco3 $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/eco3.log 2>&1 || { tail -n 30 $(BBF_BUILD)/eco3.log; exit 1; }
+$(eval $(call eco_round,eco,route))
+$(eval $(call eco_round,eco2,eco))
+$(eval $(call eco_round,eco3,eco2))
+$(eval $(call eco_round,eco4,eco3))
+$(eval $(call eco_round,eco5,eco4))
 
 # FILL AND HAND-OFF FILES
-# The fill starts from the third ECO round; BBF_FINISH_FROM=route, eco or eco2 starts earlier.
-BBF_FINISH_FROM ?= eco3
+# The fill starts from the last ECO round; BBF_FINISH_FROM=route or an earlier round starts earlier.
+BBF_FINISH_FROM ?= eco5
 export BBF_FINISH_FROM
 
 $(BBF_BUILD)/final.odb: $(BBF_BUILD)/$(BBF_FINISH_FROM).odb flow/bbf/finish.tcl $(FLOW_LIBRARY)

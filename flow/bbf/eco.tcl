@@ -129,8 +129,14 @@ proc split_macro_clock_pins {} {
 # repair_design judges slew at the driver and on its own wire estimate, so nets whose far loads
 # pass the limit on the extracted wires stayed (run f4, second ECO round: 276 pins at ss, up to
 # 1.89 ns, behind drivers at 1.24 ns; capacitance on 11 pins, SRAM dout1 pins among them). Such
-# a net, measured on the extraction before any repair, gives its farther half of loads to a
-# buffer at their centroid (a single one: a repeater half way to it).
+# a net is measured on the extraction before any repair and mended in this order:
+# - an SRAM output gives all its loads to a buffer beside its pin;
+# - each group of loads farther than the reach gets a chain of repeaters, one a reach. The
+#   wire resistance binds there, not the driver: wire10732 (buf_16) reached its one load
+#   2.1 mm away at 1.98 ns in the fourth-round trial on run f4;
+# - a buffer driver below buf_16 is sized up. Splitting such nets in the third round gave
+#   wires longer than the split assumed (place7671/X, 643 fF against 495);
+# - any other driver gives its farther half of loads to a buffer at their centroid.
 proc pin_xy {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} {
@@ -142,9 +148,9 @@ proc pin_xy {pin} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
-proc capacitance_violators {} {
-  set file $::build_dir/${::eco_stage}_capacitance.rpt
-  report_check_types -max_capacitance -violators -corner slow > $file
+proc violators {check} {
+  set file $::build_dir/${::eco_stage}_$check.rpt
+  report_check_types -$check -violators -corner slow > $file
   set input [open $file]
   set pins {}
   foreach line [split [read $input] \n] {
@@ -155,10 +161,68 @@ proc capacitance_violators {} {
   close $input
   return [lsort -unique $pins]
 }
-proc split_loads {slew_limit share buffer_cell} {
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Loads in groups: a load joins the first group whose farthest member lies within the radius.
+proc load_groups {origin loads radius} {
+  set placed {}
+  foreach load $loads {
+    set xy [pin_xy $load]
+    lappend placed [list $load [distance $xy $origin] $xy]
+  }
+  set groups {}
+  foreach item [lsort -real -decreasing -index 1 $placed] {
+    lassign $item load reach xy
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[distance [lindex $group 0] $xy] <= $radius} {
+        lset groups $index [list [lindex $group 0] [list {*}[lindex $group 1] $load] [list {*}[lindex $group 2] $xy]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $xy [list $load] [list $xy]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach xy [lindex $group 2] {
+      set sx [expr {$sx + [lindex $xy 0]}]
+      set sy [expr {$sy + [lindex $xy 1]}]
+    }
+    set count [llength [lindex $group 2]]
+    lappend result [list [lindex $group 1] [list [expr {$sx / $count}] [expr {$sy / $count}]]]
+  }
+  return $result
+}
+
+proc repeater_chain {pins origin target reach buffer_cell} {
+  set length [distance $origin $target]
+  set stages [expr {int(ceil($length / $reach)) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set x [expr {[lindex $origin 0] + $fraction * ([lindex $target 0] - [lindex $origin 0])}]
+    set y [expr {[lindex $origin 1] + $fraction * ([lindex $target 1] - [lindex $origin 1])}]
+    set net [get_nets -of_objects [lindex $pins 0]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name "repeater_$::repeaters" -net_name "repeater_net_$::repeaters"
+    incr ::repeaters
+  }
+  return $stages
+}
+
+proc split_loads {slew_limit share buffer_cell reach} {
+  set ::repeaters 0
+  set ::size_up {}
   set count 0
   set over_cap [dict create]
-  foreach pin [capacitance_violators] {
+  foreach pin [violators max_capacitance] {
     dict set over_cap $pin 1
   }
   foreach net [get_nets *] {
@@ -180,23 +244,45 @@ proc split_loads {slew_limit share buffer_cell} {
     if {$worst <= $share * $slew_limit && ![dict exists $over_cap [get_full_name $driver]]} {
       continue
     }
-    set origin [pin_xy $driver]
-    set placed {}
-    foreach load $loads {
-      lassign [pin_xy $load] x y
-      lappend placed [list $load [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}] $x $y]
-    }
-    set placed [lsort -real -index 1 $placed]
-    set far [lrange $placed [expr {[llength $placed] / 2}] end]
-    # An SRAM output gives all its loads to a buffer beside its pin.
     set driver_iterm [sta::sta_to_db_pin $driver]
     if {$driver_iterm eq "NULL" || $driver_iterm eq ""} {
       continue
     }
-    set macro_driver [[$driver_iterm getInst] isBlock]
-    if {$macro_driver} {
-      set far $placed
+    set origin [pin_xy $driver]
+    set line [format "%s, %d loads, worst load slew %.2f ns" [get_full_name $driver] [llength $loads] $worst]
+
+    if {[[$driver_iterm getInst] isBlock]} {
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $origin \
+        -buffer_name "load_split_$count" -net_name "load_split_net_$count"
+      incr count
+      puts "load split: $line, all to a buffer beside the pin"
     }
+
+    set chained 0
+    foreach group [load_groups $origin $loads [expr {$reach / 4.0}]] {
+      lassign $group pins target
+      if {[distance $origin $target] > $reach} {
+        set stages [repeater_chain $pins $origin $target $reach $buffer_cell]
+        puts [format "repeaters: %s, %d loads %.0f um away, %d repeaters" $line [llength $pins] [distance $origin $target] $stages]
+        incr chained
+      }
+    }
+    if {$chained || [[$driver_iterm getInst] isBlock]} {
+      continue
+    }
+
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [get_property $cell ref_name] -> clock drive] && $drive < 16} {
+      puts "size up: $line, [get_property $cell ref_name] to buf_16"
+      lappend ::size_up $cell
+      continue
+    }
+
+    set placed {}
+    foreach load $loads {
+      lappend placed [list $load [distance [pin_xy $load] $origin] {*}[pin_xy $load]]
+    }
+    set far [lrange [lsort -real -index 1 $placed] [expr {[llength $placed] / 2}] end]
     set pins {}
     set sx 0.0
     set sy 0.0
@@ -207,23 +293,24 @@ proc split_loads {slew_limit share buffer_cell} {
     }
     set x [expr {$sx / [llength $far]}]
     set y [expr {$sy / [llength $far]}]
-    if {$macro_driver} {
-      lassign $origin x y
-    } elseif {[llength $far] == 1} {
-      set x [expr {($x + [lindex $origin 0]) / 2.0}]
-      set y [expr {($y + [lindex $origin 1]) / 2.0}]
-    }
-    puts [format "load split: %s, %d loads, worst load slew %.2f ns, %d to a buffer at (%.1f, %.1f)" [get_full_name $driver] [llength $loads] $worst [llength $pins] $x $y]
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] -buffer_name "load_split_$count" -net_name "load_split_net_$count"
+    puts [format "load split: %s, %d to a buffer at (%.1f, %.1f)" $line [llength $pins] $x $y]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name "load_split_$count" -net_name "load_split_net_$count"
     incr count
   }
-  return $count
+
+  # Sized after the splits: a cell replaced among them stopped the next insertion (EST-0104)
+  foreach cell $::size_up {
+    replace_cell $cell sky130_fd_sc_hd__buf_16
+  }
+  return "$count split, $::repeaters repeaters, [llength $::size_up] sized up"
 }
 
 set split_leaves {}
 if {$mode eq "func"} {
   global_route -start_incremental -allow_congestion
-  puts "nets split: [split_loads 1.5 0.95 sky130_fd_sc_hd__buf_8]"
+  puts "slew violators at ss before the round: [llength [violators max_slew]]"
+  puts "nets mended: [split_loads 1.5 0.95 sky130_fd_sc_hd__buf_8 600.0]"
   # Margins for what the router's detours add to the estimates of the changed nets. The
   # second round on run f4 repaired setup to +0.130 ns with a margin of 0.1 ns, and the
   # extraction of its wires read -0.140 ns.
@@ -236,27 +323,52 @@ if {$mode eq "func"} {
 }
 
 # LEGALIZATION OF THE NEW CELLS
-# Unchanged cells are locked, so that only new and resized cells move and the routed wires of
-# the rest stay orthogonal.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Other cells are locked, so that only new and resized cells move and the routed wires of the
+# rest stay orthogonal.
+proc legalize {movable} {
+  set locked {}
+  set wanted [dict create]
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $movable [$inst getName]]} {
+      dict set wanted [$inst getName] [$inst getLocation]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set_cell_padding
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set_cell_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # A repeater moved far from its spot serves its wire less
+  set units [$::block getDbUnitsPerMicron]
+  dict for {name location} $wanted {
+    lassign [[$::block findInst $name] getLocation] x y
+    set moved [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($units)}]
+    if {$moved > 20.0} {
+      puts [format "moved by legalization: %s %.1f um" $name $moved]
+    }
+  }
+
+  # Legality only, since the locked cells keep the spacing that the route stage gave them
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+  check_placement -verbose
 }
 
-# Legality only, since the locked cells keep the spacing that the route stage gave them
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-check_placement -verbose
+set movable [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set movable $name 1
+  }
+}
+legalize $movable
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -342,6 +454,44 @@ for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   # One iteration a round: on a detailed route the repair warns against more (GRT-0121), and the
   # second round on run f4 put 22 more diodes on the same nets in each of its last three.
   repair_antennas -iterations 1 -ratio_margin 30
+  route_changes
+  set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
+}
+
+# Pins that the diode rounds leave in violation get a buf_16 beside them, whose gate (1.49 um2,
+# against 0.74 for a buf_8 and 0.16 for a flop's data input) takes the long wire. On the fourth
+# round of run f4 a buf_8 input behind an 855 um net stayed at 494 against 400 on met2 after
+# three rounds of diodes.
+proc antenna_pins {file} {
+  set input [open $file]
+  set pins {}
+  set pin ""
+  foreach line [split [read $input] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  close $input
+  return [lsort -unique $pins]
+}
+if {$antenna_nets > 0} {
+  global_route -start_incremental -allow_congestion
+  set movable [dict create]
+  foreach pin [antenna_pins $build_dir/${eco_stage}_antennas.rpt] {
+    set load [get_pins $pin]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $load -location [pin_xy $load] \
+      -buffer_name antenna_buffer -net_name antenna_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]]
+    puts "antenna buffer: [get_full_name $buffer] beside $pin"
+    dict set movable [get_full_name $buffer] 1
+  }
+  legalize $movable
+  foreach name [dict keys $movable] {
+    destroy_wires [$block findInst $name]
+  }
+  global_route -end_incremental -allow_congestion
   route_changes
   set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
 }
