@@ -10,7 +10,7 @@ VIEWS = $(BBF_BUILD)/views/bbf.lef $(BBF_BUILD)/views/bbf_slow.lib $(BBF_BUILD)/
 
 route: $(BBF_BUILD)/route.odb
 
-eco: $(BBF_BUILD)/eco5.odb
+eco: $(BBF_BUILD)/eco6.odb
 
 final: $(BBF_BUILD)/final.odb
 
@@ -29,7 +29,7 @@ $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LI
 	BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$*.log; exit 1; }
 
 # ECO
-# Five rounds, each with shift-mode hold first and then the functional repairs, which route both
+# Six rounds, each with shift-mode hold first and then the functional repairs, which route both
 # sessions' changes. Each later round starts from the extraction of the one before.
 ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
 
@@ -49,10 +49,11 @@ $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
 $(eval $(call eco_round,eco4,eco3))
 $(eval $(call eco_round,eco5,eco4))
+$(eval $(call eco_round,eco6,eco5))
 
 # FILL AND HAND-OFF FILES
 # The fill starts from the last ECO round; BBF_FINISH_FROM=route or an earlier round starts earlier.
-BBF_FINISH_FROM ?= eco5
+BBF_FINISH_FROM ?= eco6
 export BBF_FINISH_FROM
 
 $(BBF_BUILD)/final.odb: $(BBF_BUILD)/$(BBF_FINISH_FROM).odb flow/bbf/finish.tcl $(FLOW_LIBRARY)

@@ -1,15 +1,15 @@
-e1, e2, e3: ECO rounds on run f4
-=================================
+e1 to e5: ECO rounds on run f4
+==============================
 
-Runs e1, e2 and e3 are the first, second and third ECO rounds below.
+Runs e1 to e5 are the five ECO rounds below.
 
-The ECO stage (``flow/bbf/eco.tcl``) on the routed database of run f4 (flow of commit
-b593ae9), each round in two sessions (shift-mode hold, then the functional repairs and the
-routing of every change), 12 threads, in a build folder of its own. Each round was filled by
+The ECO stage (``flow/bbf/eco.tcl``) on the routed database of run f4 (flow of commit b593ae9),
+each round in two sessions (shift-mode hold, then the functional repairs and the routing of
+every change), 12 threads, in a build folder of its own. Rounds 1, 2, 3 and 5 were filled by
 ``flow/bbf/finish.tcl`` of commit 358dce1 (which places a fill_1 beside each conb_1 and and2_0
-before the filler: 247 in each fill), streamed, and signed off by ``signoff run signoff/bbf.toml
--j 14 --record`` (both modes, ss, tt and ff). Figures from the repair commands are their own,
-on the extraction, and not sign-off's.
+before the filler: 247 in each fill), streamed, and signed off by ``signoff run
+signoff/bbf.toml -j 14 --record`` (both modes, ss, tt and ff); round 4 was not. Figures from
+the repair commands are their own, on the extraction, and not sign-off's.
 
 Round 1 (run e1)
 ----------------
@@ -94,8 +94,8 @@ e2) now drives 9 loads and the new buffer with 643.2 fF and 2.96 ns at the buffe
 fourth round that sizes such drivers up instead of splitting them in the channel, and a
 repeater location checked for free sites before the legalizer moves it.
 
-Round 4 trial (not filled, not signed off)
-------------------------------------------
+Trial of a fourth round (not filled, not signed off)
+----------------------------------------------------
 
 A copy of the script of commit c79b490, not committed, on e3's database and its own
 extraction (``flow/bbf/extract.tcl``): a net over the limits whose driver is a buffer below
@@ -112,6 +112,52 @@ drivers in the middle of the splits stopped with EST-0104; sizing them after the
   loads, up to 1.98 ns) and ``_42004_/X`` (mux2_8, 12 pins, up to 1.58 ns); WNS +0.27 ns.
   None of the eight sized drivers is among them; which stage put 78 loads on ``wire10732``
   was not traced.
+
+Round 4 (run e4)
+----------------
+
+Rules of commit edd5ba0 but for its antenna fallback and its report of legalization moves,
+which were added after this round; e3's database and its extraction by the flow. Each net over
+the limits on the extraction is mended in this order: an SRAM output gives its loads to a buffer
+beside the pin; each group of loads (within 150 um of its farthest member) more than 600 um from
+the driver gets a chain of buf_8 repeaters, one each 600 um on the straight line; a buffer driver
+below buf_16 is sized up; any other driver gives its farther half of loads to a buffer.
+
+- Shift mode: no hold miss, no change.
+- Functional: start WNS +0.12 ns, 43 pins over the slew limit at ss (the count of sign-off's
+  run on e3). 11 repeaters on 10 nets (``place7671``, ``place5970`` and ``place4641`` among
+  them), the SRAM pin ``dout1[16]`` of bank 0 split, ``place4668`` sized from buf_6 to buf_16;
+  ``repair_design`` 1 buffer; ``repair_timing`` +0.120 to +0.295 ns. 16 cells new, resized or
+  moved, the largest move 221.2 um; 21 wires removed. Detailed route to 0 markers. Antennas: 2
+  nets, then 1, 1 and 1 after three diode rounds (30, 19 and 12 diodes); the last was the
+  input of ``load_split_910743`` (a buf_8 behind an 855 um net) at 494 against 400 on met2.
+  Utilization 47.04%; 2,075 s.
+- OpenSTA in OpenROAD at ss on the flow's extraction of the result (not sign-off's): slew over
+  1.5 ns on 2 pins (``_42533_/X`` and ``_42529_/X``, mux2_8 with 26 loads each, 1.71 and
+  1.70 ns); no pin over its capacitance limit; WNS +0.26 ns.
+
+Diagnosis. The nets that rounds 3 and 4 left over the limit are long wires, not weak drivers:
+their loads lie 650 to 2,100 um from the driver, where the wire's resistance sets the edge
+(the trial below has a buf_16 at 1.98 ns into one load 2.1 mm away). The remaining antenna net
+kept its violation through three rounds of diodes, so the script now puts a buf_16, whose gate
+is twice a buf_8's, beside each pin that the diodes leave.
+
+Round 5 (run e5)
+----------------
+
+Script of commit edd5ba0 on e4's database and its extraction.
+
+- Shift mode: 4 hold buffers on scan data inputs, scan hold at ff from +0.026 to +0.031 ns
+  (both inside the 0.03 ns margin, so these are margin repairs).
+- Functional: start WNS +0.26 ns, 2 pins over the slew limit at ss. 6 repeaters on 3 nets
+  (the bank row muxes ``_42533_``, ``_42529_`` and ``_42004_``); each was asked for on the
+  straight line to its loads, inside a bank, and legalization moved them 108.6 to 184.0 um to
+  the rows beside the banks. ``repair_design`` 1 buffer, 1 cell resized; ``repair_timing``
+  +0.262 to +0.335 ns. 9 cells new, resized or moved; 9 wires removed. Detailed route 278
+  markers to 0. Antennas: 6 nets, then 2 and 0 after two diode rounds (36 and 20 diodes), so
+  the buffer fallback was not used. Utilization 47.05%; 1,755 s.
+- OpenSTA in OpenROAD at ss on the flow's extraction of the result: no pin over its slew or
+  capacitance limit; WNS +0.26 ns.
 
 Sign-off of each round
 ----------------------

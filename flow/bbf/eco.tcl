@@ -148,13 +148,16 @@ proc pin_xy {pin} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
-proc violators {check} {
+# Pins whose slack is under the margin, a share of the limit. The report of violators alone
+# left out a pin 0.37 fF over (the dout1[18] pin of bank 3 after the fifth round on run f4).
+proc violators {check margin} {
   set file $::build_dir/${::eco_stage}_$check.rpt
-  report_check_types -$check -violators -corner slow > $file
+  report_check_types -$check -corner slow -max_count 100000 -digits 4 > $file
   set input [open $file]
   set pins {}
   foreach line [split [read $input] \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slack]
+        && $slack < $margin * $limit} {
       lappend pins $pin
     }
   }
@@ -222,7 +225,7 @@ proc split_loads {slew_limit share buffer_cell reach} {
   set ::size_up {}
   set count 0
   set over_cap [dict create]
-  foreach pin [violators max_capacitance] {
+  foreach pin [violators max_capacitance 0.05] {
     dict set over_cap $pin 1
   }
   foreach net [get_nets *] {
@@ -309,7 +312,7 @@ proc split_loads {slew_limit share buffer_cell reach} {
 set split_leaves {}
 if {$mode eq "func"} {
   global_route -start_incremental -allow_congestion
-  puts "slew violators at ss before the round: [llength [violators max_slew]]"
+  puts "slew violators at ss before the round: [llength [violators max_slew 0.0]]"
   puts "nets mended: [split_loads 1.5 0.95 sky130_fd_sc_hd__buf_8 600.0]"
   # Margins for what the router's detours add to the estimates of the changed nets. The
   # second round on run f4 repaired setup to +0.130 ns with a margin of 0.1 ns, and the
