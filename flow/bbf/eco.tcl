@@ -312,7 +312,12 @@ proc split_loads {slew_limit share buffer_cell reach} {
 set split_leaves {}
 if {$mode eq "func"} {
   global_route -start_incremental -allow_congestion
-  puts "slew violators at ss before the round: [llength [violators max_slew 0.0]]"
+  # The report of violators alone, since the full list of slews took 11 minutes (round 6)
+  report_check_types -max_slew -violators -corner slow > $build_dir/${eco_stage}_max_slew.rpt
+  set slew_report [open $build_dir/${eco_stage}_max_slew.rpt]
+  set over [regexp -all -line -inline {^\S+(?=[ \t].*\(VIOLATED\)$)} [read $slew_report]]
+  close $slew_report
+  puts "slew violators at ss before the round: [llength [lsort -unique $over]]"
   puts "nets mended: [split_loads 1.5 0.95 sky130_fd_sc_hd__buf_8 600.0]"
   # Margins for what the router's detours add to the estimates of the changed nets. The
   # second round on run f4 repaired setup to +0.130 ns with a margin of 0.1 ns, and the
