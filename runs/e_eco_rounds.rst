@@ -156,8 +156,32 @@ Script of commit edd5ba0 on e4's database and its extraction.
   +0.262 to +0.335 ns. 9 cells new, resized or moved; 9 wires removed. Detailed route 278
   markers to 0. Antennas: 6 nets, then 2 and 0 after two diode rounds (36 and 20 diodes), so
   the buffer fallback was not used. Utilization 47.05%; 1,755 s.
-- OpenSTA in OpenROAD at ss on the flow's extraction of the result: no pin over its slew or
-  capacitance limit; WNS +0.26 ns.
+- OpenSTA in OpenROAD at ss on the flow's extraction of the result: no pin over its slew
+  limit; WNS +0.26 ns. The report of capacitance violators was empty.
+- Sign-off: SIGNOFF OPEN, 28 passed; slew met at every corner in both modes; setup +0.264 ns
+  at ss, hold +0.031 ns at ff; DRC 0 markers (4,693 s); open: electrical, capacitance at ss on
+  one pin in both modes, ``u_banks.g_bank[3].u_bank.u_sram/dout1[18]`` at 27.93 fF against
+  27.56.
+
+Diagnosis. The full report of ``report_check_types -max_capacitance`` lists that pin 0.37 fF
+over its limit on the flow's extraction too, while the same command with ``-violators``, which
+the rounds had used, lists nothing. Which change of round 5 took the pin over was not traced.
+Round 6 reads every pin's slack from the full report and mends each driver within 5% of its
+limit.
+
+Round 6 (run e6)
+----------------
+
+Script of commit e614b87 on e5's database and its extraction.
+
+- Shift mode: no hold miss, no change.
+- Functional: start WNS +0.26 ns, no pin over the slew limit; four SRAM outputs within 5% of
+  their capacitance limit (``dout1[8]`` of bank 1, ``dout1[6]``, ``dout1[12]`` and
+  ``dout1[18]`` of bank 3) each give their loads to a buf_8 beside the pin; ``repair_timing``
+  +0.264 to +0.304 ns (one cell sized up). 5 cells new, resized or moved. Detailed route 15
+  markers to 0; no antenna violation. Utilization 47.05%; 1,180 s, of which 11 minutes went to
+  the full slew report behind the count of slew violators (commit 3a009f0 counts them from the
+  report of violators again).
 
 Sign-off of each round
 ----------------------
@@ -170,18 +194,22 @@ Sign-off of each round
      - Round 1
      - Round 2
      - Round 3
+     - Round 5
    * - Verdict
      - FAIL, 23 passed
      - FAIL, 24 passed
      - FAIL, 26 passed (clocks failed only on its pending row)
      - FAIL, 27 passed (slack failed only on its pending row)
+     - OPEN, 28 passed
    * - Setup at ss
      - -1.165 ns, 9 endpoints
      - -0.966 ns, 5 endpoints
      - -0.140 ns, 1 endpoint
      - met, +0.120 ns
+     - met, +0.264 ns
    * - Scan hold at ff
      - -0.049 ns, 10 endpoints
+     - met
      - met
      - met
      - met
@@ -190,18 +218,22 @@ Sign-off of each round
      - 456, 5.17 ns
      - 276, 1.89 ns
      - 43, 2.96 ns
+     - 0
    * - Capacitance at ss (pins)
      - 127
      - 26
      - 11
      - 2
+     - 1 (an SRAM dout1 pin, 27.93 fF)
    * - Clock-pin edge at tt
      - 173.8 ps, 21 pins
      - 173.69 ps, 21 pins
      - passes
      - passes
+     - passes
    * - Antenna nets
      - 1
+     - 0
      - 0
      - 0
      - 0
@@ -210,7 +242,9 @@ Sign-off of each round
      - 0
      - 0
      - 0
+     - 0
    * - LVS
+     - passes
      - passes
      - passes
      - passes
@@ -220,17 +254,21 @@ Sign-off of each round
      -
      - 5.14, 5.19 ns
      - 5.15, 5.20 ns
+     - 5.154, 5.207 ns
    * - core_clk, scan_clk skew
      - 1.13, 1.33 ns
      -
      - 1.09, 1.28 ns
      - 1.10, 1.29 ns
+     - 1.105, 1.298 ns
    * - Utilization (stage report)
      - 46.98%
      - 47.00%
      - 47.02%
      - 47.04%
+     - 47.05%
    * - Scan shift, 16 chains of the final netlist
+     - 16 passed
      - 16 passed
      - 16 passed
      - 16 passed

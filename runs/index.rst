@@ -198,3 +198,23 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0 router markers, 0 DRC markers
      - 742,562
      - e_eco_rounds.rst
+   * - e4
+     - edd5ba0
+     - ECO round 4 on e3, no fill or sign-off (OpenSTA at ss on the flow's extraction)
+     - +0.26
+     - 0
+     -
+     - 0
+     - 0 router markers
+     -
+     - e_eco_rounds.rst
+   * - e5
+     - edd5ba0
+     - ECO round 5 on e4, GDS and sign-off
+     - +0.264
+     - 0
+     - +0.031 (ff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 743,235
+     - e_eco_rounds.rst
