@@ -182,6 +182,25 @@ Script of commit e614b87 on e5's database and its extraction.
   markers to 0; no antenna violation. Utilization 47.05%; 1,180 s, of which 11 minutes went to
   the full slew report behind the count of slew violators (commit 3a009f0 counts them from the
   report of violators again).
+- Sign-off (the signoff folder of commit 5150863, without the electrical pending row):
+  SIGNOFF PASS, 29 passed. Setup +0.304 ns at ss (``read_pointer[1]_reg`` to
+  ``pdu_type[3]_reg`` in carrier B's GSE encapsulator), hold +0.031 ns at ff, recovery met
+  with 5.25 ns to spare; slew and capacitance met at every corner in both modes; DRC 0 markers
+  (4,355 s), LVS passes; IR drop 0.89% on VDD and 0.88% on VSS, power 178.27 mW (estimates:
+  the SRAM views are typical only). A first sign-off run of e6, stopped after 14 minutes,
+  had passed every electrical item and failed only on the stale pending row.
+  Lines of its summary::
+
+      PASS  electrical   19 of 19 items passed, 439 s
+      PASS  slack        45 of 45 items passed, 452 s
+      PASS  ir           2 of 2 items passed, 948 s
+      PASS  lvs          11 of 11 items passed, 2119 s
+      PASS  drc          3 of 3 items passed, 4354 s
+      SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- Project's scripts on the final database: scan shift 16 of 16 chains pass; clock targets
+  miss on core_clk (5.154 ns insertion, 1.105 ns skew) and scan_clk (5.207 ns, 1.298 ns), as
+  in every run before; utilization 47.04%.
 
 Sign-off of each round
 ----------------------
@@ -195,20 +214,24 @@ Sign-off of each round
      - Round 2
      - Round 3
      - Round 5
+     - Round 6
    * - Verdict
      - FAIL, 23 passed
      - FAIL, 24 passed
      - FAIL, 26 passed (clocks failed only on its pending row)
      - FAIL, 27 passed (slack failed only on its pending row)
      - OPEN, 28 passed
+     - PASS, 29 passed
    * - Setup at ss
      - -1.165 ns, 9 endpoints
      - -0.966 ns, 5 endpoints
      - -0.140 ns, 1 endpoint
      - met, +0.120 ns
      - met, +0.264 ns
+     - met, +0.304 ns
    * - Scan hold at ff
      - -0.049 ns, 10 endpoints
+     - met
      - met
      - met
      - met
@@ -219,20 +242,24 @@ Sign-off of each round
      - 276, 1.89 ns
      - 43, 2.96 ns
      - 0
+     - 0
    * - Capacitance at ss (pins)
      - 127
      - 26
      - 11
      - 2
      - 1 (an SRAM dout1 pin, 27.93 fF)
+     - 0
    * - Clock-pin edge at tt
      - 173.8 ps, 21 pins
      - 173.69 ps, 21 pins
      - passes
      - passes
      - passes
+     - passes
    * - Antenna nets
      - 1
+     - 0
      - 0
      - 0
      - 0
@@ -243,7 +270,9 @@ Sign-off of each round
      - 0
      - 0
      - 0
+     - 0
    * - LVS
+     - passes
      - passes
      - passes
      - passes
@@ -255,11 +284,13 @@ Sign-off of each round
      - 5.14, 5.19 ns
      - 5.15, 5.20 ns
      - 5.154, 5.207 ns
+     - 5.154, 5.207 ns
    * - core_clk, scan_clk skew
      - 1.13, 1.33 ns
      -
      - 1.09, 1.28 ns
      - 1.10, 1.29 ns
+     - 1.105, 1.298 ns
      - 1.105, 1.298 ns
    * - Utilization (stage report)
      - 46.98%
@@ -267,7 +298,9 @@ Sign-off of each round
      - 47.02%
      - 47.04%
      - 47.05%
+     - 47.05%
    * - Scan shift, 16 chains of the final netlist
+     - 16 passed
      - 16 passed
      - 16 passed
      - 16 passed

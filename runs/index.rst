@@ -218,3 +218,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0 router markers, 0 DRC markers
      - 743,235
      - e_eco_rounds.rst
+   * - e6
+     - e614b87
+     - ECO round 6 on e5, GDS and sign-off (SIGNOFF PASS)
+     - +0.304
+     - 0
+     - +0.031 (ff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 743,299
+     - e_eco_rounds.rst
