@@ -4,9 +4,8 @@ STREAM_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(foreach sram,$(SRAMS),$(BBF_BUILD)/macros/$(sram).lef)
 STREAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-VIEWS = $(BBF_BUILD)/views/bbf.lef $(BBF_BUILD)/views/bbf_slow.lib $(BBF_BUILD)/views/bbf_fast.lib
 
-.PHONY: route eco final gds views gds-selftest
+.PHONY: route eco final gds gds-selftest
 
 route: $(BBF_BUILD)/route.odb
 
@@ -84,15 +83,3 @@ gds-selftest: $(BBF_BUILD)/final.def
 	  echo "stream_gds.py passed a DEF streamed without its technology LEF"; exit 1; \
 	fi
 	grep -c "^ERROR via" $(BBF_BUILD)/selftest/gds.log
-
-# HAND-OFF VIEWS
-# The SPEF of the hand-off is the one that sign-off extracts.
-views: $(VIEWS) $(BBF_BUILD)/final.gds $(BBF_BUILD)/final.v $(BBF_BUILD)/final.sdc
-
-$(BBF_BUILD)/views/bbf.lef: $(BBF_BUILD)/final.odb flow/bbf/views.tcl
-	mkdir -p $(@D)
-	BBF_VIEW=lef $(OPENROAD) flow/bbf/views.tcl > $(@D)/lef.log 2>&1 || { tail -n 30 $(@D)/lef.log; exit 1; }
-
-$(BBF_BUILD)/views/bbf_%.lib: $(BBF_BUILD)/final.odb $(BBF_SDC) flow/bbf/views.tcl
-	mkdir -p $(@D)
-	BBF_VIEW=$* $(OPENROAD) flow/bbf/views.tcl > $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
