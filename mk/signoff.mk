@@ -1,4 +1,5 @@
 SIGNOFF_OUT ?= $(BBF_BUILD)/signoff
+SIGNOFF_DB = $(BBF_BUILD)/final.odb
 OWN_CHECKS := scan_shift xcheck clock_targets
 
 .PHONY: signoff own-scan_shift own-xcheck own-clock_targets
@@ -6,9 +7,9 @@ OWN_CHECKS := scan_shift xcheck clock_targets
 # SIGN-OFF
 # The command judges the routed design, then the project's own scripts run on the same
 # build. A miss of an own script passes only while signoff/pending lists it.
-signoff: $(BBF_BUILD)/final.gds $(BBF_BUILD)/final.odb
+signoff: $(BBF_BUILD)/final.gds $(SIGNOFF_DB)
 	status=0; \
-	signoff run signoff/bbf.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bbf.toml -D build=$(BBF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check; then \
 	    echo "$$check passed"; \
@@ -20,11 +21,14 @@ signoff: $(BBF_BUILD)/final.gds $(BBF_BUILD)/final.odb
 	done; \
 	exit $$status
 
-own-scan_shift: $(BBF_BUILD)/final.odb
-	$(MAKE) SCAN_DB=$(BBF_BUILD)/final.odb SCAN_BUILD=$(BBF_BUILD)/scan_shift scan-shift
+# OWN CHECKS
+# The inner make gets -o on the judged database, so that a flow file newer than the build,
+# or one edited while the command runs, never rebuilds the database under the checks.
+own-scan_shift:
+	$(MAKE) -o $(SIGNOFF_DB) SCAN_DB=$(SIGNOFF_DB) SCAN_BUILD=$(BBF_BUILD)/scan_shift scan-shift
 
 own-xcheck:
 	$(MAKE) xcheck
 
-own-clock_targets: $(BBF_BUILD)/final.odb
-	$(MAKE) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef clock-targets
+own-clock_targets:
+	$(MAKE) -o $(SIGNOFF_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef clock-targets
