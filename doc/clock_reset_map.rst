@@ -1,182 +1,66 @@
 Korimako-BBF clock and reset map
 ================================
 
-The block has four functional clock domains and one scan clock. Each
-functional clock passes a root mux (``bbf_clock_mux``) that selects
-``scan_clk`` when ``scan_mode`` is 1, and its tree is built after the mux. Data
-crosses only through async FIFOs, and control levels and Gray counts through
-two-flop synchronizers (``bbf_sync``, flops ``*sync_stage1`` and
-``*sync_stage2``). Every crossing is bounded by a ``set_max_delay
--ignore_clock_latency`` of one core period (13.333 ns) with its hold check
-removed.
+Each functional clock enters through a clkbuf_16 at its pin and a root mux (``bbf_clock_mux``,
+mux2_8) that passes ``scan_clk`` while ``scan_mode`` is 1.
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 13 9 10 15 12 11 30
+The figures are run e6's at ss, on the sign-off extraction with the SDC derates, for the rising
+edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew its
+width. Cells are counted from the pin to the register.
 
-   * - Clock
-     - MHz
-     - Pin edge
-     - Root mux
-     - Tree budget from the mux (ns)
-     - Target from the pin (ns)
-     - Registers
-   * - ``core_clk``
-     - 75
-     - south, middle
-     - core
-     - 2.8
-     - 3.5, skew 0.6
-     - writer, config, link, queue state, banks, carrier cores, core sides
-       of the async FIFOs
-   * - ``dec_clk``
-     - 60
-     - west
-     - dec
-     - 1.8
-     - 3.0, skew 0.5
-     - ingress, write sides of the ingress FIFOs
-   * - ``moda_clk``
-     - 66
-     - east, upper
-     - moda
-     - 1.8
-     - 3.0, skew 0.5
-     - carrier side A, read side of output FIFO A
-   * - ``modb_clk``
-     - 66
-     - east, lower
-     - modb
-     - 1.8
-     - 3.0, skew 0.5
-     - carrier side B, read side of output FIFO B
-   * - ``scan_clk``
-     - 25
-     - south, middle
-     - input 1 of all four
-     - as the tree it drives
-     - 3.0 through every tree
-     - every register, in scan mode
+=================  ==============  =========  ========  ============  =========  ===============
+Tree               Pin (um)        Registers  Cells     Arrival (ns)  Skew (ns)  Target (ns)
+=================  ==============  =========  ========  ============  =========  ===============
+core_clk, ungated  south, x 1676   5,510      9 to 14   4.16 to 4.64  0.48
+core_clk, gate A                   2,667      11 to 13  4.15 to 5.15  1.00
+core_clk, gate B                   2,667      9 to 15   4.05 to 4.52  0.47
+core_clk, all                      10,844     9 to 15   4.05 to 5.15  1.10       3.5, 0.6 (miss)
+dec_clk            west, y 849     934        5         2.07 to 2.13  0.06       3.0, 0.5
+moda_clk           east, y 1583    168        6         2.02 to 2.10  0.08       3.0, 0.5
+modb_clk           east, y 883     168        5         2.15 to 2.20  0.06       3.0, 0.5
+scan_clk, all      south, x 1686   12,114     8 to 15   3.91 to 5.21  1.30       3.0, 0.5 (miss)
+=================  ==============  =========  ========  ============  =========  ===============
 
-Two clock gates (``bbf_clock_gate``, ``SCE`` on ``scan_en``) sit after the
-core root, one per carrier core, each closed while its carrier is stopped and
-idle. The queue-state and configuration rows load through flop enables on the
-free core clock.
+- dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees, the modulator clocks behind
+  one more clkbuf_16 at the mux.
+- core_clk: the mux, and each carrier core's gate beside it (``bbf_clock_gate``, sdlclkp_4,
+  closed while its carrier is stopped and idle), drive a clkinv_16 trunk and taps over clkbuf_16
+  leaves, with 1,678 delay cells on leaf inputs. The 18 SRAM clock pins are on ungated leaves.
+- scan_clk: its pin buffer drives the core mux, and a branch buffer, a repeater and one delay
+  cell feed each other mux.
 
-Crossings
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 54
-
-   * - Crossing
-     - Direction
-     - Form
-   * - ingress data FIFO
-     - dec to core
-     - async FIFO, 16 entries of 36 bits (data, sop, eop, empty)
-   * - ingress header FIFO
-     - dec to core
-     - async FIFO, 8 entries of 38 bits (beam, class, length, ptype)
-   * - output FIFO A, B
-     - core to moda, modb
-     - async FIFO, 32 entries of 36 bits (sop, eop, byte count, data)
-   * - ``staged_count`` A, B
-     - core to moda, modb
-     - 2-bit Gray count, synchronizer
-   * - ``accepted_count`` A, B
-     - moda, modb to core
-     - 2-bit Gray count, synchronizer. No reset, cleared in purge only.
-   * - stop A, B
-     - moda, modb to core
-     - level (the ``*_stop_ack`` register), synchronizer
-   * - ``core_closing``
-     - core to dec, moda, modb
-     - level, one synchronizer in each domain
-   * - ``dec_closed``, carrier closed A, B
-     - dec, moda, modb to core
-     - level, synchronizer without reset (``bbf_sync_norst``), because it must
-       pass while the core is in reset
-   * - flush ``request`` and ``cleared``
-     - both ways, per FIFO unit
-     - levels, synchronizers (ingress pair, output FIFO A, output FIFO B)
-   * - ``moda_rst_n``, ``modb_rst_n``
-     - pin to core
-     - only as the flush ``request`` of the output FIFO's carrier side
-   * - ``core_rst_n``
-     - pin to core
-     - reset synchronizer into the reset sequencer
+Data crosses only through async FIFOs (16 x 36 and 8 x 38 bits from dec, 32 x 36 to each
+carrier), control through two-flop synchronizers (those named below, ``u_to_core_sync`` from
+each carrier, and the pointer and flush synchronizers of each FIFO), and every crossing is
+bounded by one core period (13.333 ns) without a hold check.
 
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 13 27 60
+==========  =============================  ===============================================
+Reset       Synchronizer on its own clock  Releases into
+==========  =============================  ===============================================
+dec_rst_n   ``u_ingress.u_dec_reset``      ingress, then the ingress FIFO flush
+moda_rst_n  ``u_moda_reset_sync``          carrier A side, then the output FIFO A flush
+modb_rst_n  ``u_modb_reset_sync``          carrier B side, then the output FIFO B flush
+core_rst_n  ``u_core_reset.u_reset_sync``  sequencer, then ``u_core_reset.region_q[3:0]``
+==========  =============================  ===============================================
 
-   * - Reset
-     - Synchronizer
-     - Effect on the other domains
-   * - ``dec_rst_n``
-     - ``bbf_reset_sync`` on ``dec_clk``
-     - The ingress FIFOs flush as a unit. The core sees ``in_flush`` and the
-       writer drops the PDU in flight. Carriers unaffected.
-   * - ``core_rst_n``
-     - ``bbf_reset_sync`` on ``core_clk`` into ``bbf_core_reset``, then one
-       distribution register per region (four regions)
-     - The port domains close before the core resets (below). All async FIFOs
-       flush. A carrier frame in flight ends with ``*_error``. The port
-       domains themselves are never reset by it.
-   * - ``moda_rst_n``
-     - ``bbf_reset_sync`` on ``moda_clk``
-     - Output FIFO A flushes as a unit, and its core side in flush is the
-       abort of carrier core A. Carrier core A drops its staged frame and beam
-       and finishes a committed frame into nothing. Carrier B and the ingress
-       unaffected.
-   * - ``modb_rst_n``
-     - as ``moda_rst_n`` on ``modb_clk``
-     - as ``moda_rst_n``, for carrier B
+The port resets assert at once in their own domain. Every reset releases through two flops of
+its clock. The core regions are 0 (ingress core side, writer, configuration), 1 (link, queue
+state, banks), 2 and 3 (carrier A and B core sides). A carrier reset reaches its core side only
+as the FIFO flush, which is the abort of that carrier core.
 
-Every reset asserts asynchronously in its own domain and releases through two
-flops of that domain's clock. A FIFO flush holds its side of the FIFO in
-reset, and on a carrier side also the request and frame logic, releasing on
-that side's own clock. In scan mode every reset synchronizer, distribution
-register and flush reset passes the reset pin of its domain straight through.
+#. ``core_rst_n`` falls and ``core_closing`` rises. It reaches dec, moda and modb through
+   ``u_ingress.u_closing_sync`` and each ``u_to_mod_sync``. Each drops its ready and reports
+   closed through ``u_core_reset.u_closed_sync``, which has no reset.
+#. With all three closed, the regions assert on ``core_clk`` and every async FIFO flushes.
+#. After ``core_rst_n`` rises, the regions release at about the 7th ``core_clk`` edge and
+   ``core_closing`` falls at about the 10th. Each port reopens on its own FIFO flush.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Region
-     - Core reset distribution register drives
-   * - 0
-     - ingress core side, writer, configuration
-   * - 1
-     - link, queue state, banks
-   * - 2
-     - carrier A core side and its side of output FIFO A
-   * - 3
-     - carrier B core side and its side of output FIFO B
-
-Core reset sequence
--------------------
-
-#. ``core_rst_n`` falls. The sequencer raises ``core_closing``.
-#. The dec, moda and modb domains each drop their ready on their own clock and
-   report closed. A carrier counts as closed when it has closed with no frame
-   in flight, is stopped through its handshake, or is in its own reset.
-#. With all three closed, the core's internal reset asserts on ``core_clk``
-   and spreads through the distribution registers. The FIFO flushes start.
-#. ``core_rst_n`` rises. The internal reset releases four cycles after the
-   synchronizer and ``core_closing`` falls four cycles after that.
-#. Each port reopens on its own FIFO flush. A carrier that is stopped or in
-   its own reset keeps its output FIFO in flush and does not hold back the
-   others.
-
-No reset of one domain is ever applied asynchronously to another running
-domain. Each effect above crosses as a synchronized level or through a FIFO
-flush handshake.
+In scan mode the muxes pass ``scan_clk`` and ``scan_en`` opens both gates (``SCE``). Every reset
+synchronizer, region register and flush reset passes its reset pin straight through, and their
+12 flops are off the chains. Each of the 16 chains keeps to one clock. Only shift is timed.

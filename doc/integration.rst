@@ -1,12 +1,15 @@
 Korimako-BBF integration notes
 ==============================
 
-``bbf`` is a hard block on sky130 with the sky130_fd_sc_hd cells and nine SRAM
-macros from the PDK. It takes PDUs from the uplink decoder on its west edge and
-sends baseband frames to the two modulators on its east edge. These notes give
-the top-level owner what the boundary needs. The port behaviour is in
-``interface.rst`` and the clock and reset structure in
-``clock_reset_map.rst``.
+``bbf`` is a hard block of 3362.6 by 2110.72 um on sky130hd with nine SRAM macros from the
+PDK. It takes PDUs from the uplink decoder on its west edge and sends baseband frames to the
+two modulators on its east edge, and its clocks, core reset and test pins enter on the south
+edge. The port behaviour is specified in the Korimako-BBF interface, and the clock trees and
+reset paths are drawn in the Korimako-BBF clock and reset map.
+
+The figures below are from run e6, the routed database of run f4 after six ECO rounds. The
+sign-off command passed on it, while the insertion and skew targets of ``core_clk`` and
+``scan_clk`` are still missed.
 
 
 Hand-off views
@@ -45,189 +48,198 @@ rebuilt after any ECO on the block.
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east edges and on met2
+(0.28 by 2.0 um) on the south edge. On the west and east edges each group follows the
+dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
+the west edge). The south edge runs from west to east in the order of the table. Spans run
+between pin centres, measured from the south-west corner of the die in the final database of
+run e6.
 
-   * - Edge
-     - Pins
-   * - west, middle of the edge
-     - ``ing_*``, ``dec_clk``, ``dec_rst_n``
-   * - east, upper half
-     - ``cara_*``, ``moda_clk``, ``moda_rst_n``
-   * - east, lower half
-     - ``carb_*``, ``modb_clk``, ``modb_rst_n``
-   * - south
-     - ``core_clk`` and ``scan_clk`` at the middle beside the core root,
-       ``core_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-
-The order and coordinates of each pin come from the flow's pin script. The
-table below is filled from its output once the floorplan has run, and until
-then it holds no figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 24 16 16 16
-
-   * - Edge
-     - Order
-     - Pin
-     - Layer
-     - Offset (um)
-     - Width (um)
-   * - west
-     - from pin script
-     -
-     -
-     -
-     -
-   * - east
-     - from pin script
-     -
-     -
-     -
-     -
-   * - south
-     - from pin script
-     -
-     -
-     -
-     -
-
-The block uses met1 to met4 for signals and met5 for its grid, so the top must
-route no signal across it.
-
-
-Clocks at the boundary
-----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 74
-
-   * - Clock
-     - Frequency
-     - Requirement
-   * - ``core_clk``
-     - 75 MHz
-     - Must run whenever a port is used, and through a core reset. The bank
-       read path uses the falling edge, and the constraints assume a 50% duty
-       cycle, so any duty-cycle error comes off that half-cycle path.
-   * - ``dec_clk``
-     - 60 MHz
-     - asynchronous to every other clock
-   * - ``moda_clk``, ``modb_clk``
-     - 66 MHz
-     - Asynchronous to core and to each other. Each may stop under the rule
-       below.
-   * - ``scan_clk``
-     - 25 MHz
-     - used only with ``scan_mode`` at 1
-
-The modulator clocks are derived from the symbol rates. The top must bring to
-``moda_clk`` and ``modb_clk`` the clock on which the modulator's own port
-registers run (that divided clock or its phase), not a faster parent clock,
-because the port budgets of ``cara_*`` and ``carb_*`` are timed against it.
-
-The block's insertion delay from each clock port to its registers is at most
-3.5 ns on ``core_clk`` and 3.0 ns on every other clock, so the neighbours can
-balance their port registers against it. The port budgets count from the mean
-clock arrival at the block's registers. The outside of each port must meet the
-delays below at the slow corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
-
-   * - Ports
-     - Clock
-     - Input delay, max (ns)
-     - Output delay, max (ns)
-   * - ``ing_*``
-     - ``dec_clk``
-     - 7.5
-     - 7.5
-   * - ``cara_*``
-     - ``moda_clk``
-     - 7.0
-     - 8.0
-   * - ``carb_*``
-     - ``modb_clk``
-     - 7.0
-     - 8.0
-
-The minimum delay is 0 on every port. Every input is timed with a
-``sky130_fd_sc_hd__buf_2`` driver, and every port with 15 fF of load.
-
-
-Carrier clock stop
-------------------
-
-A modulator clock may stop only after the block has raised that carrier's
-``*_stop_ack``, or while that carrier's reset is low. To restart the carrier:
-
-#. Hold ``moda_rst_n`` low. It may fall while ``moda_clk`` is stopped.
-#. Start ``moda_clk`` cleanly, without runt pulses, and bring
-   ``cara_stop_req`` low.
-#. Release ``moda_rst_n`` with the clock running. ``cara_req_ready`` rises
-   within 64 ``moda_clk`` cycles.
-
-A carrier clock that stops any other way holds a core reset in its closing step
-until that carrier is reset. While a carrier's clock is stopped its output FIFO
-stays in flush, which holds back only that carrier. The ingress and the other
-carrier reopen after a core reset without it.
-
-
-Resets at the boundary
-----------------------
-
-All four resets are active low and may assert at any time, without a clock.
-Each is released inside through its own synchronizer, so the release needs no
-timing relation to any clock.
-
-- Hold ``dec_rst_n``, ``moda_rst_n`` and ``modb_rst_n`` low for at least two
-  cycles of their own clock with that clock running, so that the FIFO flush
-  handshakes see them.
-- Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles with
-  ``core_clk`` running. The core enters reset only after the three port
-  domains have closed, and each carrier must then be running, stopped through
-  its handshake, or in its own reset.
-- At power-up, assert all four resets with their clocks running. The one
-  exception is a modulator clock, which may be stopped while that carrier's
-  reset is held. The core reset sequencer has no reset of its own. It settles
-  from the closed flags of the port domains, which are defined only once their
-  resets have been asserted.
-
-A reset of one domain leaves the others running. Its effect on each port is
-given in ``interface.rst``.
-
-
-Scan
-----
-
-``scan_mode`` is static. At 1 it replaces the four functional clocks by
-``scan_clk`` at their root muxes, and every reset synchronizer, core reset
-region and FIFO flush reset passes its reset port straight through.
-``scan_en`` shifts the 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-and it also opens every clock gate. Each chain stays within one functional
-clock domain. ``scan_en`` drives one buffer per chain, and each of those
-drives the buffers of its chain's groups of 24 flops. During shift the tester
-must hold all four resets high. The chain lengths and order come from the
-stitching report of the placement run.
+=======  ==================================================  ==================
+Edge     Pins in order                                       Span (um)
+=======  ==================================================  ==================
+west     ``dec_clk``, ``dec_rst_n``, ``ing_*`` (78 pins)     y 849.0 to 1145.5
+east     ``carb_*``, ``modb_clk``, ``modb_rst_n`` (54 pins)  y 401.5 to 892.5
+east     ``cara_*``, ``moda_clk``, ``moda_rst_n`` (54 pins)  y 1101.9 to 1592.2
+south    ``core_rst_n``, ``scan_mode``, ``scan_en``          x 148.8 to 303.8
+south    ``scan_in[i]`` beside ``scan_out[i]``, i = 0 to 7   x 381.1 to 1542.6
+south    ``core_clk``, ``scan_clk``                          x 1676.5, 1686.1
+south    ``scan_in[i]`` beside ``scan_out[i]``, i = 8 to 15  x 1827.4 to 3206.4
+=======  ==================================================  ==================
 
 
 Power
 -----
 
-The block's supply and ground pins are met5 straps at the west and east edges,
-and the top must connect both edges. Inside, met5 horizontal and met4 vertical
-straps feed the met1 rails and cross the macros to their met4 ``vccd1`` and
-``vssd1`` pins. The supply net names come from the grid script and stand in
-the LEF.
+The supply ``VDD`` and the ground ``VSS`` run across the block on met5 straps, which end in pins
+on the west and east edges, and the top must connect both edges. The grid as built in run e6:
 
-The static IR drop of the block, from its own pins, is held to 3% of the
-supply on each rail, 48 mV at 1.60 V, with 5 mW per SRAM at 75 MHz and the cell
-power of the workload. The drop of the chip grid up to the block pins adds to
-it. The top-level budget must therefore leave the block its share, and the
-block's measured drop (from the sign-off IR run in the run records) is the
-figure to subtract from the chip limit.
+==============  ===============================================================================
+Layer           Shapes
+==============  ===============================================================================
+met5            horizontal straps of 1.6 um, 38 per net at 54.4 um pitch, lower edges at
+                y = 64.48 + 54.4 k um (``VDD``) and 37.28 + 54.4 k um (``VSS``), k = 0 to 37
+met5 pins       10 by 1.6 um at both ends of every strap, 76 per net
+met4            vertical straps of 1.6 um, 62 per net at 54.28 um pitch, broken at the macros
+met1            rails of 0.48 um on every cell row
+SRAMs           met5 straps cross each macro and drop onto its met4 ``vccd1`` and ``vssd1`` pins
+==============  ===============================================================================
+
+The sign-off IR check of run e6 found a static drop of 16.1 mV on ``VDD`` (0.89% of 1.80 V) and
+15.9 mV on ``VSS`` (0.88%), both near the middle of the die, against the limit of 3% per rail.
+It took 178 mW (99 mA per rail at 1.80 V) from the testbench workload's activity, with an ideal
+supply at every one of the 76 pins of each net. Both figures rest on the typical-only SRAM views
+and are estimates.
+
+Drops add up through a hierarchy, so the 3% must cover the chip's grid and the block's
+together. The specification reads the limit at the slow corner as 48 mV. The block takes 16.1
+mV of it, which leaves the top at most 31.9 mV per rail from the chip supply to the block pins.
+The block's figure holds only with every strap fed at both edges. Fewer pins, or one edge, would
+raise it, and that case was not analyzed.
+
+
+Clocks
+------
+
+==============================  =========  ====================================================
+Clock                           Frequency  Requirement at the pin
+==============================  =========  ====================================================
+``core_clk``                    75 MHz     runs whenever a port is used, and through every core
+                                           reset
+``dec_clk``                     60 MHz     asynchronous to every other clock
+``moda_clk``, ``modb_clk``      66 MHz     asynchronous to the core and to each other, may stop
+                                           as in the carrier stop below
+``scan_clk``                    25 MHz     used only with ``scan_mode`` at 1
+==============================  =========  ====================================================
+
+The modulator clocks are derived from the symbol rates. The top must bring to ``moda_clk`` and
+``modb_clk`` the clock on which the modulator's own port registers run (that divided clock or
+its phase), not a faster parent clock, because the port budgets of ``cara_*`` and ``carb_*``
+are timed against it.
+
+The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and the constraints
+take a 50% duty cycle. The worst of these half-cycle paths (bank 7 ``dout1`` to its capture
+register) has 2.27 ns of setup slack at ss in our own timing of run e6 on the sign-off
+extraction, so the low phase may fall short of 6.667 ns by less than that. The figure rests on
+the typical-only SRAM view and is an estimate.
+
+The port budgets of the SDC count from the mean clock arrival at the block's registers:
+
+- ``ing_*``: 7.5 ns input and output delay against ``dec_clk``.
+- ``cara_*`` and ``carb_*``: 7.0 ns input and 8.0 ns output delay against their modulator clock.
+- ``scan_in`` and ``scan_out``: 16.0 ns each way against ``scan_clk``.
+- 0 ns minimum delay everywhere, a ``sky130_fd_sc_hd__buf_2`` driver on every input and 15 fF
+  on every port.
+
+The top must therefore clock each neighbour's port registers at about that mean after the
+block's clock pin, given in the last column below. A neighbour clocked earlier by some amount
+gains that much setup budget and needs as much minimum delay outside for hold, and one clocked
+later the reverse. The table gives
+the arrivals at the block's own port registers, from its clock pin driven as in the SDC, in our
+timing session on run e6 with the sign-off SPEF of each corner and the SDC derates. The ranges
+run from the earliest early to the latest late arrival, and the mean is the sign-off clocks
+check's figure over all registers of the clock.
+
+=========================  ============  =========  ============  ============  ============
+Ports                      Clock         Registers  ss (ns)       ff (ns)       Mean, ss, ff
+=========================  ============  =========  ============  ============  ============
+``ing_*``                  ``dec_clk``   903        1.87 to 2.13  0.71 to 0.81  2.01, 0.77
+``cara_*``                 ``moda_clk``  60         1.83 to 2.09  0.70 to 0.81  1.96, 0.75
+``carb_*``                 ``modb_clk``  60         1.94 to 2.20  0.73 to 0.84  2.07, 0.78
+``scan_in``, ``scan_out``  ``scan_clk``  32         3.55 to 5.00  1.33 to 1.93  4.24, 1.63
+=========================  ============  =========  ============  ============  ============
+
+No port is timed against ``core_clk``, so its insertion enters no top-level budget.
+
+
+Resets
+------
+
+All four resets are active low and may assert at any time, without a clock. Each releases
+through its own synchronizer, so a release needs no timing relation to any clock, and the four
+releases need no order between them.
+
+- At power-up, assert all four with their clocks running. A modulator clock may be stopped
+  while that carrier's reset is held. The core reset sequencer has no reset of its own and
+  settles from the closed flags of the port domains, which are defined only once their resets
+  have been asserted.
+- A core reset completes only when each carrier is running, stopped through its handshake, or
+  in its own reset. A carrier clock stopped any other way holds the core in its closing step
+  until that carrier is reset.
+- A reset of one domain leaves the others running. Each port reopens on its own FIFO flush, as
+  the Resets section of the Korimako-BBF interface gives for each port.
+
+The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
+to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
+not simulated. In the sign-off of run e6, recovery and removal are met at ss, tt and ff in the
+functional mode, and recovery in scan mode.
+
+
+Carrier stop and restart
+------------------------
+
+A modulator clock may stop only after the block has raised that carrier's ``*_stop_ack``, or
+while that carrier's reset is low. The handshakes are specified in the Stop and Restart
+sections of the Korimako-BBF interface. For carrier A:
+
+#. The modulator raises ``cara_stop_req`` and holds it until ``cara_stop_ack`` is high. A frame
+   in progress ends normally.
+#. It stops ``moda_clk`` and pulls ``moda_rst_n`` low, in either order.
+#. It starts ``moda_clk``, brings ``cara_stop_req`` low and releases ``moda_rst_n`` with the
+   clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.
+
+While a carrier is stopped, its output FIFO stays in flush, which holds back only that carrier.
+In the testbench's workload run, as the sign-off of run e6 ran it, each carrier stopped and
+restarted 11 times and was ready at most 42 cycles after its release.
+
+
+Scan
+----
+
+``scan_mode`` at 1 replaces the four functional clocks by ``scan_clk`` at their root muxes and
+passes every reset pin straight to its flops, so the tester must hold all four resets high
+during shift. ``scan_en`` at 1 shifts the 16 chains from ``scan_in[15:0]`` to
+``scan_out[15:0]`` and opens both clock gates. Both SDCs hold ``scan_mode`` and ``scan_en``
+constant, so neither is timed and both must be set before ``scan_clk`` starts. Only shift is
+timed, and a capture cycle (``scan_en`` at 0 in scan mode) has no timing sign-off.
+
+=================  ============  =============
+Chains             Clock         Flops in each
+=================  ============  =============
+0                  ``dec_clk``   932
+1 to 11, 13, 14    ``core_clk``  833 or 834
+12                 ``modb_clk``  166
+15                 ``moda_clk``  166
+=================  ============  =============
+
+The scan shift simulation of run e6's final netlist passed on all 16 chains.
+
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block routes its signals on met1 to met4 and its grid on met5, and its cells stay 10.12 um
+(west and east) and 10.88 um (south and north) inside the outline. The abstract LEF that
+``flow/bbf/views.tcl`` writes (``write_abstract_lef -bloat_occupied_layers``) obstructs li1
+and met1 to met5 over the whole block, so the top routes nothing across it and reaches every pin
+from outside. In the layout met5 is free between the straps (25.6 um gaps), but the abstract
+does not offer it.
+
+Written from run e6 in our own session, that abstract's obstructions stop at y = 2103.085 um,
+7.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
+the outline was not checked.
+
+
+Estimates and what was not measured
+-----------------------------------
+
+The SRAM macros have only a typical view, which every corner uses with doubled derates. These
+figures rest on it and are estimates:
+
+- the power and the IR drop of both rails,
+- the timing of every path from or to an SRAM, the half-cycle bank read path included,
+- the clock arrivals, through the input load of the 18 SRAM clock pins on their leaves only.
+
+Not measured: the drop with the top's grid in front of the block pins, the dynamic drop, the
+block's timing with the top's actual clock arrivals, reset pulses shorter than the
+testbench's, and the timing of a scan capture cycle.
