@@ -9,7 +9,7 @@ STREAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gd
 
 route: $(BBF_BUILD)/route.odb
 
-eco: $(BBF_BUILD)/eco6.odb
+eco: $(BBF_BUILD)/eco2.odb
 
 final: $(BBF_BUILD)/final.odb
 
@@ -28,8 +28,8 @@ $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LI
 	BBF_EXTRACT_CORNER=$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$*.log; exit 1; }
 
 # ECO
-# Six rounds, each with shift-mode hold first and then the functional repairs, which route both
-# sessions' changes. Each later round starts from the extraction of the one before.
+# Two rounds, each with shift-mode hold first and then the functional repairs, which route both
+# sessions' changes. The second round starts from the extraction of the first.
 ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
 
 define eco_round
@@ -45,14 +45,10 @@ endef
 
 $(eval $(call eco_round,eco,route))
 $(eval $(call eco_round,eco2,eco))
-$(eval $(call eco_round,eco3,eco2))
-$(eval $(call eco_round,eco4,eco3))
-$(eval $(call eco_round,eco5,eco4))
-$(eval $(call eco_round,eco6,eco5))
 
 # FILL AND HAND-OFF FILES
-# The fill starts from the last ECO round; BBF_FINISH_FROM=route or an earlier round starts earlier.
-BBF_FINISH_FROM ?= eco6
+# The fill starts from the second ECO round; BBF_FINISH_FROM=route or eco starts earlier.
+BBF_FINISH_FROM ?= eco2
 export BBF_FINISH_FROM
 
 $(BBF_BUILD)/final.odb: $(BBF_BUILD)/$(BBF_FINISH_FROM).odb flow/bbf/finish.tcl $(FLOW_LIBRARY)

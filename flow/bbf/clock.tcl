@@ -672,6 +672,13 @@ foreach iterm [$scan_net getITerms] {
   incr index
 }
 
+# The core mux takes scan_clk from the port itself, ahead of the port buffer, because the core
+# tree sets the latest scan_clk arrival.
+set scan_port_net [[$block findBTerm $scan_clock_port] getNet]
+set core_scan_pin [$core_mux findITerm A1]
+$core_scan_pin disconnect
+$core_scan_pin connect $scan_port_net
+
 write_db $build_dir/tree.odb
 
 # LEAF BALANCING
@@ -847,9 +854,11 @@ delete_clock [get_clocks scan_balance]
 unset_case_analysis [get_ports $scan_mode_port]
 
 # PORT BUFFERS
-# Every input port drives one buffer beside it. The placement stage's buffer_ports leaves out
-# the clocks and the ports under case analysis (scan_mode, scan_en, scan_in), whose nets
-# otherwise run from the die edge to several loads or to a chain head far inside.
+# Every input port but the clocks drives one buffer beside it. The placement stage's
+# buffer_ports leaves out the clocks and the ports under case analysis (scan_mode, scan_en,
+# scan_in), whose nets otherwise run from the die edge to several loads or to a chain head far
+# inside. A clock port drives only its root mux 20 um away, and a clkbuf_16 there cost 0.26 ns
+# of insertion (run e6).
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $net eq "NULL"} {
@@ -860,9 +869,11 @@ foreach port [$block getBTerms] {
     continue
   }
   set name [$port getName]
-  set cell [expr {[dict exists $roots $name] ? $clock_buffer : $port_buffer}]
+  if {[dict exists $roots $name] || $name eq $scan_clock_port} {
+    continue
+  }
   lassign [inside_core {*}[port_location $name]] x y
-  insert_buffer -net [$net getName] -buffer_cell $cell \
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name [regsub -all {[^A-Za-z0-9_]+} $name _]port_buffer
   puts "port buffer on $name ([llength $loads] loads)"
