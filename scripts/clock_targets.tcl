@@ -84,7 +84,7 @@ if {[info exists ::env(CLOCK_MODE)]} {
 
   # PARASITICS
   if {$spef eq ""} {
-    source $platform_dir/setRC.tcl
+    source $root/flow/bbf/rc.tcl
     estimate_parasitics -placement
   } else {
     # A flat extraction can name its divider other than the slash, so it is taken from the header.

@@ -18,7 +18,7 @@ set changed_file $build_dir/${eco_stage}_scan_changed.txt
 read_technology
 read_corners
 read_db $build_dir/$start.odb
-source $platform_dir/setRC.tcl
+source $root/flow/bbf/rc.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 # Estimates from placement come first: once set, they stand in for the extracted values on

@@ -94,7 +94,7 @@ proc load_stage {stage} {
   read_corners
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_func
-  source $::platform_dir/setRC.tcl
+  source $::root/flow/bbf/rc.tcl
   set_dont_use $::dont_use
 }
 
