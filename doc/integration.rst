@@ -45,6 +45,70 @@ The LEF and Liberty are abstracts of the signed-off database, so they must be
 rebuilt after any ECO on the block.
 
 
+Views
+-----
+
+``make views`` writes the hand-off files of a build into ``views/`` under its build folder. They
+come from the final database as it stands and from the sign-off command's extraction of it, so
+the sign-off run comes first, and no flow stage runs again.
+
+=======================================  =========================================================
+File                                     Contents
+=======================================  =========================================================
+``bbf.gds``                              layout, one top cell ``bbf``, with the SRAM layouts in it
+``bbf.lef``                              abstract: 223 signal pins, ``VDD`` and ``VSS`` on met5,
+                                         obstructions over the block
+``bbf_slow.lib``, ``bbf_fast.lib``       functional-mode timing model at ss_100C_1v60 and
+                                         ff_n40C_1v95
+``bbf.v``                                netlist without supply pins, fill, decap or tap cells
+``bbf_physical.v``                       netlist with ``VDD``, ``VSS`` and every cell
+``bbf_ss_100C_1v60.spef`` (tt, ff)       the sign-off extraction at each corner
+``bbf_func.sdc``, ``bbf_scan.sdc``       each mode's constraints as read on the database
+=======================================  =========================================================
+
+Each model is written in a session of its own, on its corner's sign-off SPEF and from the
+functional SDC without its driving cells. The SDC views are written by ``write_sdc`` at the slow
+corner, so each port delay names the register that the slow corner puts nearest the mean clock
+arrival. The reasons for the exceptions stand only in the project's own constraints. The pin
+order is listed pin by pin in the Korimako-BBF pin order.
+
+``make views-check`` reads the views back as the top would, and did so on run e6:
+
+- openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
+  functional SDC view in which every port delay is moved by the model's insertion (the middle of
+  its clock tree paths, 1.760, 1.703 and 1.785 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  at ss). Every port path meets its budget at both corners (table below).
+- sta reads ``bbf.v`` with each corner's SPEF and both SDC views. Every net with a load is
+  annotated, and the worst slacks equal sign-off's: setup 0.303 and hold 0.302 ns at ss, 4.616
+  and 0.031 ns at ff in ``func``, 14.824 and 0.347 ns at ss, 17.156 and 0.031 ns at ff in
+  ``scan``. The setup at ff is an SRAM read path and an estimate.
+- ``bbf_physical.v`` links with only fill and tap cells left without timing.
+- The GDS has the single top cell ``bbf``, of the abstract's size.
+
+Worst port slack of each group in ns, through the model and in the sign-off command's timing of
+run e6:
+
+==============  ======  ========  ========  ========  ========
+Ports           Budget  Setup ss  Setup ss  Hold ff   Hold ff
+                        model     sign-off  model     sign-off
+==============  ======  ========  ========  ========  ========
+``ing_*`` in    7.5     2.633     2.173     0.216     0.120
+``ing_*`` out   7.5     5.671     5.825     0.669     0.452
+``cara_*`` in   7.0     4.453     4.138     0.311     0.207
+``cara_*`` out  8.0     4.616     4.761     0.198     0.207
+``carb_*`` in   7.0     3.658     3.288     0.339     0.232
+``carb_*`` out  8.0     4.093     4.232     0.244     0.255
+==============  ======  ========  ========  ========  ========
+
+Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's
+derates aside, so its setup and hold arcs carry no OCV, and an input's setup reads 0.3 to 0.46
+ns better than sign-off at ss. Its clock-to-output arc is the longest path to each output, so the
+hold of ``ing_ready``, which also has a shorter one, reads 0.77 ns better at ss and 0.22 ns at
+ff. The top should therefore time the block's port paths flat, from ``bbf.v`` and the SPEF, or
+keep those margins. The views were not tried in a top-level floorplan, router or LVS run, and no
+typical-corner model is written.
+
+
 Pins
 ----
 
