@@ -1151,6 +1151,79 @@ what the grid script and the power run have not fixed yet.
    * - static drop per rail at sign-off
      - from the sign-off IR run (run records), limit 48 mV
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Every stage before routing, the nets that an ECO round changes and the clock
+measurement without a SPEF are timed on estimated wires. The values are in
+``flow/bbf/rc.tcl``, which ``make rc`` derives from the routed database of run
+e6 and the sign-off extraction of it. The platform's stock values come from
+other designs and put too little resistance on every layer for this block.
+
+We derive them as follows:
+
+- The wires of every routed net give its length on each layer and its vias on
+  each cut. The SPEF gives its wire capacitance (the net total, ground and
+  coupling) and the sum of its resistors.
+- Capacitance per layer, and resistance per layer and per cut, are
+  least-squares fits over the 45,327 routed signal nets.
+- The placement estimate lays each net on a Steiner tree with one value per
+  direction. Capacitance per direction is fitted to the whole extracted net
+  against its horizontal and vertical Steiner lengths, so detour, vias and pin
+  access are in it. Resistance per direction is fitted to the wire's share
+  alone (the total less the fitted vias), because the estimate has no vias and
+  a via in series adds little to the delay of a long net. Clock nets (those
+  driven from a clock network) get a fit of their own. Note that only the
+  clock tree builder reads it: on run e6 the placement estimate timed the
+  clock nets with the signal values, whatever the clock values were.
+- The slow values come from the ss extraction (the maximum rules) and apply to
+  every corner, since the flow repairs at ss. A session that also has the fast
+  corner gets that corner's own values from the ff extraction (12 to 22% less
+  capacitance per layer and 44% less resistance), for hold at ff.
+- li1, met5 and via4 carry no routed signal wire, so they keep the platform's
+  values.
+
+.. list-table:: Values at ss (platform's values in parentheses)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layer or wire
+     - Capacitance (fF/um)
+     - Resistance (ohm/um, ohm a cut)
+   * - met1
+     - 0.192 (0.172)
+     - 1.666 (0.893)
+   * - met2
+     - 0.172 (0.136)
+     - 1.665 (0.893)
+   * - met3
+     - 0.219 (0.215)
+     - 0.231 (0.157)
+   * - met4
+     - 0.178 (0.148)
+     - 0.231 (0.157)
+   * - mcon, via, via2, via3
+     -
+     - 9.47, 4.84, 3.65, 3.42 (9.25, 4.50, 3.37, 0.38)
+   * - signal, horizontal and vertical
+     - 0.215, 0.220 (0.172, met1)
+     - 1.03, 1.49 (0.893, met1)
+   * - clock, horizontal and vertical
+     - 0.202, 0.202 (0.215, met3)
+     - 0.82, 0.84 (0.157, met3)
+
+The resistance fit per layer matches most nets to within 1.5% (10th to 90th
+percentile of fitted over extracted 0.995 to 1.015), and its cut values are
+within 8% of those that the extraction is given. The capacitance fit per
+layer spreads from 0.83 to 1.12 with coupling. Routed length exceeds the
+Steiner length by 7.7% horizontally and 11.9% vertically on signal nets, and
+by 14% on nets of 600 to 1,200 um. Short nets carry less capacitance per
+Steiner micron than long ones (0.192 fF/um under 50 um, about 0.22 from
+200 um up). The fit per direction follows the long nets, so it puts 11% too
+much on the median net and 35% too much at the 90th percentile, and the
+placement estimate is pessimistic on long chains of short nets. The run
+record of r1 compares the estimates with the extraction.
+
 
 Model checking
 --------------

@@ -228,3 +228,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0 router markers, 0 DRC markers
      - 743,299
      - e_eco_rounds.rst
+   * - r1
+     - ba3923a
+     - wire estimates fitted to e6's extraction (no flow run)
+     - +0.070 (placement estimate on e6; +0.303 extracted)
+     -
+     -
+     -
+     -
+     -
+     - r1_wire_estimates.rst
