@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow bbf setup.tcl]
 source $root/flow/lib/scan.tcl
 
-set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build_dir/place.odb"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "global"}]
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build_dir/$stage.odb"}]
 set grid_layout $build_dir/grid.odb
 set misses 0
 
@@ -172,26 +173,47 @@ if {$misses == $macro_misses} {
 }
 
 # KEEP-OUTS
-set halo_dbu [expr {round($halo * $units) - 1}]
+# No row may reach into a macro's halo. Cells stand on rows only after detailed placement,
+# so a global placement is not held cell by cell.
+proc within_halo {box keep} {
+  set halo_dbu [expr {round($::halo * $::units) - 1}]
+  return [expr {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
+                [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu}]
+}
+
 set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
+foreach row [$block getRows] {
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
-        [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
+    if {[within_halo [$row getBBox] [$macro getBBox]]} {
       incr intruders
       if {$intruders <= 5} {
-        miss "[$inst getName] lies within $halo um of [$macro getName]"
+        miss "row [$row getName] reaches within $halo um of [$macro getName]"
       }
     }
   }
 }
 if {$intruders == 0} {
-  pass "no cell within $halo um of a macro"
+  pass "no row within $halo um of a macro"
+}
+
+if {$stage ne "global"} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach macro $macros {
+      if {[within_halo [$inst getBBox] [$macro getBBox]]} {
+        incr intruders
+        if {$intruders <= 5} {
+          miss "[$inst getName] lies within $halo um of [$macro getName]"
+        }
+      }
+    }
+  }
+  if {$intruders == 0} {
+    pass "no cell within $halo um of a macro"
+  }
 }
 
 # PINS

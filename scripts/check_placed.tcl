@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] .. flow bbf setup.tcl]
 
 read_technology
 read_corners
-read_db [expr {[info exists ::env(BBF_DB)] ? $::env(BBF_DB) : "$build_dir/place.odb"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "global"}]
+read_db $build_dir/$stage.odb
 set failures 0
 
 # SDC OBJECTS
@@ -62,7 +63,13 @@ foreach inst $macros {
     }
   }
 }
-if {[catch {check_placement -verbose} message]} {
+
+# Cells reach legal sites only in detailed placement, so a global placement is held to the
+# macro rules above and to a supply check that leaves the movable cells out.
+set grid_options {}
+if {$stage eq "global"} {
+  set grid_options -floorplanning
+} elseif {[catch {check_placement -verbose} message]} {
   puts "check_placement: $message"
   incr failures
 }
@@ -77,7 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     puts "check_power_grid $net: $message"
     incr failures
   }

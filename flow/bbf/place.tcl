@@ -1,43 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $root/flow/lib/scan.tcl
 
-load_stage floorplan
-
-# TAPS
-# Rows are cut at the 5 um halo around each macro before the taps go in, so the gaps get
-# taps of their own.
-tapcell -distance $tap_distance -tapcell_master $tap_master \
-  -halo_width_x $halo -halo_width_y $halo
-
-# SCAN REPLACEMENT
-scan_replace_flops
-
-# TIES
-set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
-repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
-repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
-
-# POWER GRID
-source $root/flow/bbf/pdn.tcl
-save_stage grid
-
-# GLOBAL PLACEMENT
-# Each timing-driven pass runs a full repair_design, which takes minutes at this size, so the
-# nets are weighted once, at 30% overflow.
-set_routing_layers -signal $signal_layers
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
-  -density $place_density -pad_left 1 -pad_right 1
-save_stage global
-
-# The partial blockages over the channels steer the global placer only. The detailed placer
-# takes them as full blockages and spends many minutes clearing the channels, so they go now.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
-# SCAN CHAINS
-stitch_scan_chains
-global_connect
+load_stage global
 
 # REPAIR
 buffer_ports -buffer_cell $port_buffer
