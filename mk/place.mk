@@ -5,7 +5,7 @@ BBF_THREADS ?= 12
 export BBF_BUILD BBF_NETLIST BBF_SDC BBF_THREADS
 
 OPENROAD ?= openroad -no_init -no_splash -exit
-FLOW_LIBRARY = flow/lib/common.tcl flow/lib/scan.tcl flow/bbf/setup.tcl
+FLOW_LIBRARY = flow/lib/common.tcl flow/lib/scan.tcl flow/bbf/setup.tcl flow/bbf/rc.tcl
 
 .PHONY: floorplan global place check-floorplan check-floorplan-selftest
 
