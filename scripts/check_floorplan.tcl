@@ -218,7 +218,7 @@ if {$stage ne "global"} {
 
 # PINS
 set y_middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
-set x_middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set x_clock [expr {[$die xMin] + $clock_pin_fraction * [$die dx]}]
 set pin_misses 0
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -264,8 +264,8 @@ foreach port [$block getBTerms] {
     set expected [expr {$side eq "east" && $y < $y_middle}]
     set where "lower half of the east edge"
   } elseif {$name in {core_clk scan_clk}} {
-    set expected [expr {$side eq "south" && abs($x - $x_middle) < 25 * $units}]
-    set where "middle of the south edge"
+    set expected [expr {$side eq "south" && abs($x - $x_clock) < 25 * $units}]
+    set where "south edge at [format %.0f [expr {$x_clock / $units}]] um"
   } elseif {[regexp {^(scan_|core_rst_n)} $name]} {
     set expected [expr {$side eq "south"}]
     set where "south edge"

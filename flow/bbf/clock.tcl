@@ -84,8 +84,6 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-# The tree builder estimates its wires with the clock layers, met3 across and met4 up and down.
-set_wire_rc -clock -layers [list $clock_horizontal_layer $clock_vertical_layer]
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] \

@@ -190,9 +190,10 @@ spread_pins $north_east_pins east [expr {$channel_mid + 100.0}] [expr {$channel_
 set south_east_pins [port_names {modb_clk modb_rst_n carb_*}]
 spread_pins $south_east_pins east [expr {$channel_mid - 600.0}] [expr {$channel_mid - 100.0}]
 
-# The two clocks sit together at the middle of the south edge, beside the core root mux.
-set x_mid [expr {$die_x1 / 2.0}]
-spread_pins {core_clk scan_clk} south [expr {$x_mid - 10.0}] [expr {$x_mid + 10.0}]
+# The two clocks sit together on the south edge, beside the core root mux, where the farthest
+# core register is nearest once the carrier gates' delay is counted as 1.3 mm of trunk.
+set x_clock [expr {$die_x1 * $clock_pin_fraction}]
+spread_pins {core_clk scan_clk} south [expr {$x_clock - 10.0}] [expr {$x_clock + 10.0}]
 
 # Each scan input stands beside its scan output, and the pairs spread along the south edge.
 set scan_pairs {}
@@ -201,8 +202,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 set half [expr {$scan_chains - 1}]
 spread_pins [concat {core_rst_n scan_mode scan_en} [lrange $scan_pairs 0 $half]] south \
-  [expr {$core_x0 + 100.0}] [expr {$x_mid - 100.0}]
+  [expr {$core_x0 + 100.0}] [expr {$x_clock - 100.0}]
 spread_pins [lrange $scan_pairs [expr {$half + 1}] end] south \
-  [expr {$x_mid + 100.0}] [expr {$core_x1 - 100.0}]
+  [expr {$x_clock + 100.0}] [expr {$core_x1 - 100.0}]
 
 save_stage floorplan

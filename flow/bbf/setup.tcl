@@ -42,6 +42,9 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# Share of the die width west of the clock pins. On run f4's placement the farthest core
+# register, with 1.3 mm added for a carrier gate's 0.45 ns, was nearest from 2,200 um (run c4).
+set clock_pin_fraction 0.655
 
 # POWER GRID
 set rail_width 0.48
@@ -56,6 +59,7 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set channel_density 30
 set place_density 0.55
+set max_wire_um 600.0
 set port_buffer sky130_fd_sc_hd__buf_4
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
@@ -83,8 +87,6 @@ set root_mux_master sky130_fd_sc_hd__mux2_8
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_inverter sky130_fd_sc_hd__clkinv_16
-set clock_horizontal_layer met3
-set clock_vertical_layer met4
 # Leaves of at most 20 registers keep the clock-pin edge within 150 ps at typical. Clusters of
 # 60 took one tree level off but gave 314 ps (run f1).
 set cluster_size 20
