@@ -17,8 +17,8 @@ cells, eight 512x32 bank macros (``sky130_sram_2kbyte_1rw1r_32x512_8``) and one
 on it. Configuration packets arrive in band on beam label 31 and load the dwell
 plans and the MODCOD of each beam.
 
-The ports, the frame format and the handshakes are specified in
-``interface.rst``. This note describes how the block works inside and derives
+The ports, the frame format and the handshakes are specified in the
+Korimako-BBF interface document. This note describes how the block works inside and derives
 its sizes and margins.
 
 The RTL is frozen at commit 1b09e89. A later change needs a reason from a
@@ -405,7 +405,7 @@ At the start of staging the carrier core loads the two queue states of its
 beam into working registers and reads the beam's MODCOD, which fixes the data
 field length and the BBHEADER for the frame. The fill decision then runs once
 per packet boundary, in one cycle, and gives a whole packet, a fragment or
-padding and the new remainder (rules in ``interface.rst``). The reader
+padding and the new remainder (rules in the interface document). The reader
 fetches the words of the chosen queue through its slot and follows the page
 links. The GSE encapsulator inserts headers and the CRC-32, and the packer
 writes 32-bit entries into the output FIFO.
@@ -664,21 +664,23 @@ Clocks
 Each functional clock passes its own root mux (``bbf_clock_mux`` on
 ``sky130_fd_sc_hd__mux2_2``), which selects ``scan_clk`` when ``scan_mode``
 is 1. The trees are built after the muxes. ``core_clk`` and ``scan_clk``
-enter at the middle of the south edge beside the core root mux, ``dec_clk`` at
-the west edge and the modulator clocks at the east edge.
+enter side by side on the south edge, about two thirds of the way east, beside
+the core root mux, ``dec_clk`` at the west edge and the modulator clocks at the
+east edge.
 
 The clock stage (``flow/bbf/clock.tcl``) builds one tree per root mux and one
 per carrier core gate, and sizes the muxes to mux2_8 and the gates to
-sdlclkp_4. Each mux sits at its port behind a port buffer and
-drives a clkbuf_16 that carries the clock to the middle of its registers. The
-two core gates hang on the core root net beside the register tree's first
-buffer, so the gate's delay takes the place of one tree level. Leaves that the
-tree builder leaves early get a delay cell on their input until every leaf of
-a clock arrives within about 0.2 ns of the latest one. In scan shift all four
-trees hang on ``scan_clk``, and delay cells ahead of the three short trees'
-scan inputs bring their mean arrival to that of the core tree, so that chain
-ends in every domain meet the same port budget. Run records c2 and f1 give the
-measured insertion and skew.
+sdlclkp_4. Each mux sits at its port and takes the pin directly, with no port
+buffer. ``scan_clk`` reaches the core mux from its pin as well, and the three
+far muxes through a buffer and one repeater each. The tree builder's leaves
+stay, and above them a Steiner tree of clkinv_16 repeaters reaches a tap at the
+middle of each group of about 12 leaves. Both carrier gates sit beside the core
+root mux. Leaves that arrive early get delay cells on their input, in steps of
+0.2 to 0.9 ns. In scan shift all four trees hang on ``scan_clk``, and delay
+cells ahead of the three short trees' scan inputs bring their mean arrival to
+that of the core tree, so that chain ends in every domain meet the same port
+budget. The clock and reset map gives the insertion and skew of the latest
+build.
 
 Crossings
 ~~~~~~~~~
@@ -688,7 +690,7 @@ Data crosses only through Gray-pointer async FIFOs in flops
 one output FIFO per carrier from core to its modulator clock. Control levels
 and Gray counts cross through two-flop synchronizers (``bbf_sync``). Every
 crossing path has a ``set_max_delay -ignore_clock_latency`` of one core period.
-The full list is in ``clock_reset_map.rst``.
+The full list is in the clock and reset map.
 
 Core reset sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -1003,39 +1005,93 @@ are placed at their pins, so each budget holds one clock-to-output or one
 setup and a short wire.
 
 The insertion delay targets are 3.5 ns on ``core_clk`` and 3.0 ns on every
-other clock, from the port at ss. ``scan_clk`` reaches the registers through
-the same trees as the functional clocks, so it is held to 3.0 ns through the
-core tree as well.
+other clock, from the port at ss with the 5% late derate. ``scan_clk`` reaches
+the registers through the same trees as the functional clocks, so it is held to
+3.0 ns through the core tree as well. The budget below is per segment of the
+latest path, with stage delays read from the extracted design of run e6 at ss
+(late). A repeated inverter line on met3 and met4 costs about 0.33 ns per mm at
+best, and a clkinv_16 stage with 0.1 to 0.25 pF costs 0.18 to 0.30 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 26 32
+   :widths: 30 14 14 14 14 14
 
-   * - Path
-     - Target (ns)
-     - Tree budget from the root mux input (ns)
-     - Left for port to root mux (ns)
-   * - ``core_clk``
+   * - Segment (ns)
+     - ``core_clk`` gated
+     - ``core_clk`` free
+     - ``scan_clk`` core tree
+     - port clock
+     - ``scan_clk`` port tree
+   * - Port (pin wire, no port buffer)
+     - 0.15
+     - 0.15
+     - 0.15
+     - 0.15
+     - 0.15
+   * - Scan route to a far root mux
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1.20
+   * - Root mux, mux2_8
+     - 0.40
+     - 0.40
+     - 0.40
+     - 0.40
+     - 0.40
+   * - Clock gate, sdlclkp_4
+     - 0.47
+     - 0
+     - 0.47
+     - 0
+     - 0
+   * - Trunk to the tap
+     - 1.13
+     - 1.60
+     - 0.63
+     - 0.50
+     - 0.40
+   * - Tap, clkbuf_16 or clkinv_16, up to 12 leaves
+     - 0.45
+     - 0.45
+     - 0.45
+     - 0.45
+     - 0.45
+   * - Leaf, clkbuf_16, up to 20 registers
+     - 0.40
+     - 0.40
+     - 0.40
+     - 0.40
+     - 0.40
+   * - Margin left for the extraction
+     - 0.50
+     - 0.50
+     - 0.50
+     - 1.10
+     - 0
+   * - Target
      - 3.5
-     - 2.8
-     - 0.7
-   * - ``scan_clk`` through the core tree
+     - 3.5
      - 3.0
-     - 2.8
-     - 0.2, pin beside the mux
-   * - ``dec_clk``, ``moda_clk``, ``modb_clk``
      - 3.0
-     - 1.8
-     - 1.2
-   * - ``scan_clk`` through the other trees
      - 3.0
-     - 1.8
-     - 1.2, about 1.0 ns of route from mid-south to the west and east roots
 
-The binding case is ``scan_clk`` through the core tree, which is why both
-south clock pins sit beside the core root mux and core-domain logic stays
-within about 3 mm of it. The measured insertion and skew of each clock in each
-mode come from the clock insertion script and are in the run records.
+The trunk budget is the whole problem. The core registers spread over the
+full die around the bank array, and the farthest of them lie 3.1 mm (gated
+carrier cores, north band) and 3.4 mm (free core logic, north-west) from any
+point on the south edge, by the channels between the banks. At 0.33 ns per mm
+those need 1.0 and 1.1 ns of ideal trunk, so ``core_clk`` fits with little
+margin only if the trunk is close to an ideal repeated line, and ``scan_clk``
+through the gated trees does not fit at all unless the carrier cores lie
+within about 1.9 mm of the clock pins. The same holds for ``scan_clk``
+through the modulator trees, whose roots sit 3.3 mm from the scan pin at the
+east edge. The skew budget is 0.1 ns within a leaf, 0.1 ns between the leaves
+of a tap, 0.2 ns of residue after the balancing delay cells (their smallest
+step is 0.2 ns) and 0.15 ns between the estimate and the extraction, 0.55 ns
+in all against 0.6 and 0.5.
+
+Run c4 records the attempts made against this budget and what limits each.
 
 The transition limit in both SDC modes is the cell library's own 1.5 ns. The
 SRAM views limit the slew at their ``addr`` and ``wmask`` pins to 0.04 ns,

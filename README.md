@@ -90,8 +90,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   commit (see above).
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
-- The specification's lock plans 76,000 cells where the requirements give about 38,000; the
-  `size` check passes either way.
 
 ## Building and testing
 
