@@ -5,7 +5,7 @@ XCHECK_BENCH := tests/xcheck/bbf_xcheck_tb.sv
 XCHECK_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_TIMEOUT := 300
 
-.PHONY: xcheck xcheck-selftest
+.PHONY: xcheck xcheck-selftest xcheck-models xcheck-models-selftest
 
 # RTL COPIES
 $(XCHECK_BUILD)/good/rtl/%.sv: rtl/%.sv
@@ -22,8 +22,20 @@ $(XCHECK_BUILD)/broken/rtl/bbf_carrier_side.sv: $(XCHECK_BUILD)/good/rtl/bbf_car
 	sed "/^      valid_q <= 1'b0;$$/d" $< > $@
 	if cmp -s $< $@; then echo "no reset line removed from $<"; exit 1; fi
 
+# The unwritten copy drops the bank writes of lane 1, which carries the first data word of a PDU beside its
+# descriptor, so that word is read from a row never written.
+$(XCHECK_BUILD)/unwritten/rtl/%.sv: $(XCHECK_BUILD)/good/rtl/%.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+$(XCHECK_BUILD)/unwritten/rtl/bbf_banks.sv: $(XCHECK_BUILD)/good/rtl/bbf_banks.sv
+	mkdir -p $(@D)
+	sed "s/assign bank_wr_en = lane0_hit || lane1_hit;/assign bank_wr_en = lane0_hit;/" $< > $@
+	if cmp -s $< $@; then echo "no write enable replaced in $<"; exit 1; fi
+
 # BENCH
-XCHECK_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -s bbf_xcheck_tb -o $@ \
+# The SRAM models return X wherever the macros leave their data undefined.
+XCHECK_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -DSRAM_FOUR_STATE -s bbf_xcheck_tb -o $@ \
 	$(XCHECK_CELLS)/primitives.v $(XCHECK_CELLS)/sky130_fd_sc_hd.v $^ \
 	> $(@D)/compile.log 2>&1 || { grep -v "sorry: constant selects" $(@D)/compile.log; exit 1; }
 
@@ -33,15 +45,48 @@ $(XCHECK_BUILD)/good/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD
 $(XCHECK_BUILD)/broken/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/broken/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
 	$(XCHECK_COMPILE)
 
+$(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/unwritten/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
+	$(XCHECK_COMPILE)
+
+# SRAM MODELS
+# The bench has its own timescale and goes first, since the models have none.
+XCHECK_MODEL_BENCH := tests/xcheck/bbf_sram_model_tb.sv
+
+$(XCHECK_BUILD)/models/four_state.vvp: $(XCHECK_MODEL_BENCH) $(XCHECK_MODELS)
+	mkdir -p $(@D)
+	iverilog -g2012 -DSRAM_FOUR_STATE -s bbf_sram_model_tb -o $@ $^
+
+$(XCHECK_BUILD)/models/two_state.vvp: $(XCHECK_MODEL_BENCH) $(XCHECK_MODELS)
+	mkdir -p $(@D)
+	iverilog -g2012 -s bbf_sram_model_tb -o $@ $^
+
+xcheck-models: $(XCHECK_BUILD)/models/four_state.vvp
+	timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/models/four_state.log 2>&1; \
+	status=$$?; \
+	grep -v "finish called" $(XCHECK_BUILD)/models/four_state.log; \
+	test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(XCHECK_BUILD)/models/four_state.log
+
+# The two-state models return the fixed pattern, which the model bench must refuse.
+xcheck-models-selftest: $(XCHECK_BUILD)/models/two_state.vvp
+	if timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/models/two_state.log 2>&1; then \
+	  cat $(XCHECK_BUILD)/models/two_state.log; \
+	  echo "model bench passed the two-state models"; \
+	  exit 1; \
+	fi
+	grep -E "^FAIL|passed, [1-9][0-9]* failed" $(XCHECK_BUILD)/models/two_state.log
+	grep -q "^FAIL read colliding with a write: bank beefbeef" $(XCHECK_BUILD)/models/two_state.log
+	grep -q "^FAIL output without a read: bank beefbeef" $(XCHECK_BUILD)/models/two_state.log
+
 # RUNS
-xcheck: $(XCHECK_BUILD)/good/bbf_xcheck.vvp
+xcheck: $(XCHECK_BUILD)/good/bbf_xcheck.vvp xcheck-models
 	timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/good/xcheck.log 2>&1; \
 	status=$$?; \
 	grep -v "finish called" $(XCHECK_BUILD)/good/xcheck.log; \
 	test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(XCHECK_BUILD)/good/xcheck.log
 
-# The bench must fail on the broken copy and name the carrier valid outputs.
-xcheck-selftest: $(XCHECK_BUILD)/broken/bbf_xcheck.vvp
+# The bench must fail on the broken copy and name the carrier valid outputs, and on the unwritten copy and
+# name its unknown frame words.
+xcheck-selftest: $(XCHECK_BUILD)/broken/bbf_xcheck.vvp $(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp xcheck-models-selftest
 	if timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/broken/xcheck.log 2>&1; then \
 	  cat $(XCHECK_BUILD)/broken/xcheck.log; \
 	  echo "bench passed the copy without the carrier valid reset"; \
@@ -51,3 +96,11 @@ xcheck-selftest: $(XCHECK_BUILD)/broken/bbf_xcheck.vvp
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(XCHECK_BUILD)/broken/xcheck.log
 	grep -q "cara_valid is x after release of every reset" $(XCHECK_BUILD)/broken/xcheck.log
 	grep -q "carb_valid is x after release of every reset" $(XCHECK_BUILD)/broken/xcheck.log
+	if timeout $(XCHECK_TIMEOUT) vvp -n $(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp > $(XCHECK_BUILD)/unwritten/xcheck.log 2>&1; then \
+	  cat $(XCHECK_BUILD)/unwritten/xcheck.log; \
+	  echo "bench passed the copy without the lane 1 writes"; \
+	  exit 1; \
+	fi
+	grep -E "frame word|unknown A|passed, [1-9][0-9]* failed" $(XCHECK_BUILD)/unwritten/xcheck.log
+	grep -q "carrier A frame word" $(XCHECK_BUILD)/unwritten/xcheck.log
+	grep -q "unknown A [1-9][0-9]*, B [1-9][0-9]*," $(XCHECK_BUILD)/unwritten/xcheck.log

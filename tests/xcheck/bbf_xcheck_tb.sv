@@ -8,7 +8,7 @@ module bbf_xcheck_tb;
   localparam real DEC_PERIOD = 16.667;
   localparam real MOD_PERIOD = 15.15;
   localparam real MODB_OFFSET = 3.7;      // keeps the two carriers out of phase
-  localparam real WINDOW = 2000.0;
+  localparam real WINDOW = 12000.0;       // about two frames of the reset MODCOD
   localparam int  RESET_CYCLES = 8;
   localparam int  SIGNALS = 15;
   localparam int  PHASES = 5;
@@ -35,6 +35,13 @@ module bbf_xcheck_tb;
   logic modb_rst_n = 1'b0;
 
   logic        ing_valid = 1'b0;
+  logic [31:0] ing_data = '0;
+  logic        ing_sop = 1'b0;
+  logic        ing_eop = 1'b0;
+  logic [1:0]  ing_empty = '0;
+  logic [4:0]  ing_beam = '0;
+  logic        ing_class = 1'b0;
+  logic [15:0] ing_length = '0;
   logic        cara_req = 1'b1;
   logic        carb_req = 1'b1;
   logic        cara_stop_req = 1'b0;
@@ -84,14 +91,14 @@ module bbf_xcheck_tb;
     .scan_out       (scan_out),
     .ing_valid      (ing_valid),
     .ing_ready      (ing_ready),
-    .ing_data       (32'd0),
-    .ing_sop        (1'b0),
-    .ing_eop        (1'b0),
-    .ing_empty      (2'd0),
-    .ing_beam       (5'd0),
-    .ing_class      (1'b0),
-    .ing_length     (16'd0),
-    .ing_ptype      (16'd0),
+    .ing_data       (ing_data),
+    .ing_sop        (ing_sop),
+    .ing_eop        (ing_eop),
+    .ing_empty      (ing_empty),
+    .ing_beam       (ing_beam),
+    .ing_class      (ing_class),
+    .ing_length     (ing_length),
+    .ing_ptype      (16'h0800),
     .cara_req       (cara_req),
     .cara_req_ready (cara_req_ready),
     .cara_data      (cara_data),
@@ -169,14 +176,21 @@ module bbf_xcheck_tb;
   logic [SIGNALS-1:0] unknown_seen [PHASES];
   int                 samples [PHASES];
   int                 valid_words [2];
+  int                 frame_words [2];
+  int                 data_words [2];
+  int                 unknown_words [2];
 
   initial begin
     for (int p = 0; p < PHASES; p++) begin
       unknown_seen[p] = '0;
       samples[p] = 0;
     end
-    valid_words[0] = 0;
-    valid_words[1] = 0;
+    for (int c = 0; c < 2; c++) begin
+      valid_words[c] = 0;
+      frame_words[c] = 0;
+      data_words[c] = 0;
+      unknown_words[c] = 0;
+    end
   end
 
   task automatic sample(input int first, input int last);
@@ -196,16 +210,66 @@ module bbf_xcheck_tb;
     sample(0, 0);
   end
 
+  // Words past the 5-word BBHEADER that are not 0 carry packets read from the banks. No word of a frame may be
+  // unknown, since a bank or link read of undefined data would show there.
+  task automatic count_word(input int carrier, input logic valid, input logic sop, input logic [15:0] data);
+    if (checking && valid === 1'b1) begin
+      valid_words[carrier]++;
+      if ($isunknown(data)) begin
+        if (unknown_words[carrier] == 0)
+          $display("%0.3f ns: carrier %s frame word %b", $realtime, carrier == 0 ? "A" : "B", data);
+        unknown_words[carrier]++;
+      end
+      frame_words[carrier] = (sop === 1'b1) ? 1 : frame_words[carrier] + 1;
+      if (frame_words[carrier] > 5 && data !== 16'h0000)
+        data_words[carrier]++;
+    end
+  endtask
+
   always @(negedge moda_clk) begin
     sample(1, 7);
-    if (checking && cara_valid === 1'b1)
-      valid_words[0] = valid_words[0] + 1;
+    count_word(0, cara_valid, cara_sop, cara_data);
   end
 
   always @(negedge modb_clk) begin
     sample(8, 14);
-    if (checking && carb_valid === 1'b1)
-      valid_words[1] = valid_words[1] + 1;
+    count_word(1, carb_valid, carb_sop, carb_data);
+  end
+
+  // TRAFFIC
+  // PDUs of 1 to 200 bytes for the beams of the two reset plans, so that the banks and the link macro are read
+  // through every phase. A word stays on the port until it transfers.
+  logic traffic = 1'b0;
+  int   pdus_sent = 0;
+
+  initial begin
+    int length;
+    int words;
+    wait (traffic);
+    forever begin
+      length = $urandom_range(1, 200);
+      words = (length + 3) / 4;
+      for (int i = 0; i < words; i++) begin
+        @(posedge dec_clk);
+        #2.0;
+        ing_valid = 1'b1;
+        ing_data = $urandom;
+        ing_sop = (i == 0);
+        ing_eop = (i == words - 1);
+        ing_empty = (i == words - 1) ? 2'((4 - length % 4) % 4) : 2'd0;
+        ing_beam = (i == 0) ? 5'(pdus_sent % 2) : 5'd0;
+        ing_class = (i == 0) ? 1'(pdus_sent / 2 % 2) : 1'b0;
+        ing_length = (i == 0) ? 16'(length) : 16'd0;
+        do
+          @(negedge dec_clk);
+        while (ing_ready !== 1'b1);
+      end
+      @(posedge dec_clk);
+      #2.0;
+      ing_valid = 1'b0;
+      pdus_sent++;
+      repeat ($urandom_range(0, 40)) @(posedge dec_clk);
+    end
   end
 
   // RESET SEQUENCE
@@ -245,6 +309,7 @@ module bbf_xcheck_tb;
     moda_rst_n = 1'b1;
     modb_rst_n = 1'b1;
     checking = 1'b1;
+    traffic = 1'b1;
     #(WINDOW);
 
     for (int domain = 0; domain < 4; domain++) begin
@@ -270,10 +335,18 @@ module bbf_xcheck_tb;
       end
       $display("%-24s %0d samples, unknown: %b", phase_name(p), samples[p], unknown_seen[p]);
     end
-    $display("carrier words seen: A %0d, B %0d", valid_words[0], valid_words[1]);
+    for (int c = 0; c < 2; c++) begin
+      if (unknown_words[c] == 0)
+        passed++;
+      else
+        failed++;
+    end
+    $display("carrier words seen: A %0d, B %0d, with packet data A %0d, B %0d, unknown A %0d, B %0d, PDUs sent %0d",
+             valid_words[0], valid_words[1], data_words[0], data_words[1], unknown_words[0], unknown_words[1],
+             pdus_sent);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
-      $fatal(1, "control outputs unknown after reset");
+      $fatal(1, "outputs unknown after reset");
     $finish;
   end
 
