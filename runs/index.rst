@@ -238,3 +238,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      -
      - r1_wire_estimates.rst
+   * - c4
+     - 9eb062a, 64fccd5
+     - clock stage trials on f4's placement
+     - -3.73 (attempt 4, placement)
+     -
+     -
+     -
+     -
+     -
+     - c4_clock_attempts.rst
