@@ -698,11 +698,11 @@ during which no frame was being sent (for example one that followed
 ``cara_stop_ack``), ``cara_req_ready`` is high at an edge no later than 64.
 After a reset that cut a frame in mid-transfer, or that followed the request of
 a frame not yet started, the core side first finishes producing that frame
-into nothing. This adds up to the rest of that frame's production before the
-64 cycles, at most about 2,900 ``core_clk`` cycles (7,274 bytes at no less
-than 2.5 bytes a cycle). A stop requested in that time is acknowledged 4
-cycles after ``cara_stop_req`` as when idle, and the carrier must then be
-reset again before its next request.
+into nothing. ``cara_req_ready`` is then high no later than 3,000 ``core_clk``
+cycles plus 64 ``moda_clk`` cycles after edge 0, which is edge 2,705 at 75 and
+66 MHz. A stop requested in that time is acknowledged 4 cycles after
+``cara_stop_req`` as when idle, and the carrier must then be reset again before
+its next request.
 
 
 Resets

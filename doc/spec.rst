@@ -522,10 +522,24 @@ the limit of 64. The measured figure comes from the run records.
 
 The 64-cycle limit applies to the restart after a stop, where no frame is in
 flight at the reset. After a reset that cuts a committed frame, the core side
-must first finish that frame into nothing. A frame is at most 7,274 bytes
-(BBHEADER included) and the core side produces no less than 2.5 bytes a cycle
-without FIFO backpressure, so this takes at most about 2,900 core cycles, and
-the carrier is ready within that time plus 64 carrier cycles.
+must first finish that frame into nothing, with its side of the output FIFO in
+flush and so without backpressure. We bound that drain from the carrier's
+release, although it starts with the reset:
+
+- A frame is at most 7,274 bytes (9/10 normal, BBHEADER included), and the
+  core side produces no less than 2.5 bytes a cycle (one-byte PDUs, see
+  Throughput), so the bytes take at most 2,910 cycles.
+- The reader jumps at most three times in a frame (the frame start and two
+  queue switches), 12 cycles each, which adds 36 cycles.
+- The write-back and the return through the idle state to staging take fewer
+  than 10 cycles.
+
+That is 2,956 core cycles, and we take 3,000. The flush handshake of the
+carrier reset runs during the drain. The staging of the next frame, its 12
+entries and the crossing of ``staged_count`` come after it and fit in the 64
+carrier cycles of a restart after a stop. The carrier is therefore ready
+within 3,000 core cycles plus 64 carrier cycles of its release, the limit that
+the interface states.
 
 A stop can arrive while the core side is still finishing such a frame, when
 the carrier side has left its reset and is idle. The carrier side then
