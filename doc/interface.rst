@@ -243,8 +243,21 @@ reset.
 
 ``cara_beam``, ``cara_modcod``, ``cara_short`` and ``cara_seq`` are valid
 with ``cara_sop`` and held until the next ``cara_sop``. ``cara_data`` is valid
-with ``cara_valid``. The undefined outputs have no value until the first frame
-after reset.
+with ``cara_valid``.
+
+Between frames, while ``cara_valid`` is low:
+
+- ``cara_sop``, ``cara_eop``, ``cara_empty`` and ``cara_error`` are 0.
+- ``cara_data`` keeps the value of the previous frame's last word, which is the
+  cut word for a frame that a core reset ended.
+- ``cara_beam``, ``cara_modcod``, ``cara_short`` and ``cara_seq`` keep the
+  values of the previous frame's ``cara_sop``.
+
+The outputs marked undefined in the table have no value from power-up, and
+from each reset of the carrier, until the first word of the next frame. A
+carrier reset can remove the valid of a word that the edge before it has just
+put on the port, so these outputs may then hold a word or frame fields that
+the modulator never sampled.
 
 
 Ingress
