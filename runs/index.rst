@@ -248,3 +248,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      -
      - c4_clock_attempts.rst
+   * - b2
+     - 5a9bef2
+     - bench: stop and restart, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - b2_stop_restart.rst
