@@ -37,13 +37,10 @@ proc is_flop {master} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [$master getName]]
 }
 
+# The database's own lookup: walking every pin of the unbuffered clock nets for each flop took
+# 200 s of chain stitching.
 proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
+  return [$net getFirstOutput]
 }
 
 # Source port of the clock that reaches a register through gates, buffers and root muxes.
