@@ -97,24 +97,34 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command on the lock, the design rules, the testbench, the
-mutants and coverage, then the four-state reset simulation; it synthesizes and
-places the block, checks the placed design against both SDCs, runs `signoff run
---early` on it and holds it to the floorplan and scan targets with
-`scripts/check_floorplan.tcl`. A clean run takes about 35 minutes on 15 cores.
+It runs the sign-off command on the lock, the design rules, the testbench, the mutants and
+coverage, then the four-state reset simulation. It then synthesizes the block and takes it
+through global placement (`make global`: taps, scan replacement, ties, power grid,
+timing-driven global placement and the scan chains). That database is checked against both
+SDCs, `signoff run --early` runs on it, and `scripts/check_floorplan.tcl` holds it to the
+floorplan and scan targets. Port buffers, repair and detailed placement are the next stage
+(`make place`) and stay out of CI. A clean run of commit 4926bc5 took 37 minutes at 4 threads
+(`CI_THREADS=4`), most of it timing-driven global placement (15 minutes) and chain stitching
+(6 minutes, since cut to seconds by commit 9762e8b). CI's own setting is 15 threads.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
-floorplan, placement, clock trees, shift-mode hold, routing, six ECO rounds, fill, GDS)
-and runs `signoff run signoff/bbf.toml` with both modes at the slow, typical and fast
-corners, then the project's own scripts on the same build: the scan shift simulation
-through every chain of the final netlist, the four-state reset simulation, and the
-measurement of clock insertion, skew and utilization (`scripts/clock_targets.tcl`), which
-the sign-off command does not make. On 15 cores it takes about three hours to the routed
-database on 12 threads (run f4: detailed routing and its antenna rounds 100 minutes), 20 to
-45 minutes an ECO round (e3 to e6: 1,716, 2,075, 1,755 and 1,180 s), and 80 minutes of
-sign-off, most of it the DRC deck.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, global
+placement, placement, clock trees, shift-mode hold, routing, two ECO rounds, fill, GDS) and
+runs `signoff run signoff/bbf.toml` on that build with both modes at the slow, typical and
+fast corners, then the project's own scripts on the same build: the scan shift simulation
+through every chain of the final netlist, the four-state reset simulation, and the measurement
+of clock insertion, skew and utilization (`scripts/clock_targets.tcl`), which the sign-off
+command does not make. It brings the build up to date once, at its start, and then judges
+exactly that build: the sign-off command reads the same build folder (`-D
+build=$(BBF_BUILD)`), and the project's scripts run through make with `-o` on `final.odb`,
+so a flow file that is newer than the build, or one edited while the command runs, never
+rebuilds a stage under them. On a copy of run e6's files under a clone whose flow files were
+touched after the copy, the three scripts rebuilt nothing and gave e6's figures.
 
-`make eco` runs the ECO rounds. Each starts from the routed database or the round before,
+Every stage before routing estimates wires with the block's own values (`flow/bbf/rc.tcl`,
+written by `make rc` from a routed database and its sign-off extraction, run r1) in place of
+the platform's, which read 0.4 ns optimistic on run e6.
+
+`make eco` runs the two ECO rounds. Each starts from the routed database or the round before,
 with its OpenRCX extraction at ss and ff (`flow/bbf/extract.tcl`, the sign-off extraction's
 via resistances), mends shift-mode hold in one session, then in a second session mends each
 net that the extraction puts over the slew limit or within 5% of the capacitance limit (a
@@ -123,14 +133,17 @@ away, a weak buffer driver sized up to buf_16, or the farther half of the loads 
 new buffer), repairs slew, capacitance, setup and hold with the case analysis lifted and with
 margins for the estimates of the nets it changes, gives far SRAM clock pins a driver of their
 own, and routes every change with its antenna repair (diodes, then a buf_16 beside any pin
-that three diode rounds leave). The fill starts from the sixth round (`BBF_FINISH_FROM`,
-default `eco6`; `route` or an earlier round start it earlier).
+that three diode rounds leave). The fill starts from the second round (`BBF_FINISH_FROM`,
+default `eco2`; `route` or `eco` start it earlier).
 
-Other targets: `make synth`, `make cell-count`, `make floorplan`, `make place`,
-`make clock`, `make route`, `make final`, `make gds`, `make views` (abstract
-LEF, one Liberty model per corner, netlist, SDC; the SPEF is the sign-off
-command's extraction), `make clock-targets`, `make check-floorplan-selftest`,
-`make check-placed-selftest`, `make clock-targets-selftest`, `make
+Other targets: `make synth`, `make cell-count`, `make floorplan`, `make global`, `make
+place`, `make clock`, `make route`, `make final`, `make gds`, `make rc`, `make views` (GDS,
+abstract LEF, Liberty at ss and ff, netlists with and without supply pins, the sign-off
+extraction's SPEF at each corner, SDC of both modes), `make views-check` and `make
+views-check-selftest` (the views read back in OpenROAD and OpenSTA), `make pin-order`,
+`make clock-targets`, `make check-floorplan-selftest`,
+`make check-placed-selftest` (with `CHECK_STAGE=place` the placed checks and their
+self-tests run on the detailed placement instead of the global one), `make clock-targets-selftest`, `make
 gds-selftest`, `make xcheck-selftest`, `make scan-shift`, `make
 scan-shift-selftest`, `make model`, `make model-test`.
 
