@@ -258,13 +258,27 @@ padding alone and the check passed, which is why the bad copy cuts only the
 writes of the first data words.
 
 
+Gate-level simulation
+---------------------
+
+``signoff run signoff/bbf.toml --only gatesim -j 3``, with ``build`` set to
+the build folder of run e6, ran the bench of commit 5a9bef2 with the
+two-state models on the synthesized netlist of run f4 and the final netlist
+of run e6, each from three random starts and from all ones::
+
+   PASS  gatesim      22 of 22 items passed, 373 s
+
+The workload printed the same stop and restart figures on both netlists as
+on the RTL (for example ``FIGURE pdus_while_other_stopped_a 36``).
+
+
 Not run
 -------
 
-- Gate-level simulation of this bench with the new models (the two-state
-  models behave as before, and sign-off's ``gatesim`` on the e6 netlists is
-  the next run).
 - The workload with its stops on other seeds. The figures above come from
   seed 1. Seeds 2 to 5 of ``workload``, ``reset_carrier``, ``reset_core``
   and ``fragments`` passed on our own Verilator build, with the slowest cut
   frame ready after 2,564 to 2,570 cycles.
+- A resume on the other carrier of a PDU cut at a stop within the workload
+  itself, since its plans share only beam 3 (the ``fragments`` run covers
+  it).
