@@ -1436,7 +1436,7 @@ that contains it.
        Expect ``*_stop_ack`` 4 cycles later with no sop, then reset and
        release again, and ready within 64 cycles. The cut frame is lost,
        later PDUs arrive in order and the other carrier is unaffected.
-     - not in the testbench yet
+     - reset_carrier
    * - A stop request in the same cycle as an accepted request. The frame is
        served, then acknowledged.
      - workload

@@ -59,8 +59,9 @@ typical-only SRAM views and are estimates, as are the paths that touch an SRAM.
 Closed:
 
 - RTL of every unit at full size (`NUM_BEAMS` = 12), frozen at 1b09e89.
-- Testbench: all eleven runs pass on the RTL; mutants 26 of 30 over all modules and
-  19 of 20 in control logic; coverage 99.1% of lines and 97.1% of branches (all in CI).
+- Testbench: every run passes on the RTL (18 of 18 bench items); mutants 26 of 30 over all
+  modules and 20 of 20 in control logic, the four survivors argued equivalent in run b2;
+  coverage 99.1% of lines and 97.1% of branches (all in CI).
 - Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
   clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
 - Sign-off: SIGNOFF PASS on e6, with lock, design, size, structure, bench, coverage, equiv,
@@ -78,7 +79,8 @@ Closed:
 - Antennas and the kit's DRC deck (the npc.2 marker of f4 closed by the fill's guards).
 - Scan shift simulation through all sixteen chains of e6's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
-- Four-state reset simulation in Icarus (75 passed, in CI).
+- Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
+  and colliding reads, and traffic through every phase (77 passed, in CI).
 - Clock skew and insertion of dec_clk, moda_clk and modb_clk.
 
 Open (each stands in `signoff/pending` with its figure and cause):
@@ -144,7 +146,7 @@ views-check-selftest` (the views read back in OpenROAD and OpenSTA), `make pin-o
 `make clock-targets`, `make check-floorplan-selftest`,
 `make check-placed-selftest` (with `CHECK_STAGE=place` the placed checks and their
 self-tests run on the detailed placement instead of the global one), `make clock-targets-selftest`, `make
-gds-selftest`, `make xcheck-selftest`, `make scan-shift`, `make
+gds-selftest`, `make xcheck-selftest`, `make xcheck-models`, `make xcheck-models-selftest`, `make scan-shift`, `make
 scan-shift-selftest`, `make model`, `make model-test`.
 
 Tools the project needs, as installed on the build machine:
