@@ -19,6 +19,10 @@ proc microns {value} {
   return [expr {$value / double($::units)}]
 }
 
+proc off_grid {value step} {
+  return [expr {abs($value / $step - round($value / $step)) > 0.001}]
+}
+
 foreach path [list $layout $grid_layout] {
   if {![file exists $path]} {
     puts "MISS $path not found"
@@ -39,7 +43,8 @@ foreach inst [$grid_block getInsts] {
 }
 set core [$grid_block getCoreArea]
 set grid_utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-if {abs($grid_utilization - 100.0 * $utilization) > 1.5} {
+set utilization_tolerance 1.5 ;# percentage points
+if {abs($grid_utilization - 100.0 * $utilization) > $utilization_tolerance} {
   miss [format "utilization at floorplan %.1f%%, target %.0f%%" $grid_utilization [expr {100.0 * $utilization}]]
 } else {
   pass [format "utilization at floorplan %.1f%%" $grid_utilization]
@@ -57,7 +62,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set aspect_measured [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect_measured - $aspect) > 0.02} {
+set aspect_tolerance 0.02
+if {abs($aspect_measured - $aspect) > $aspect_tolerance} {
   miss [format "core aspect %.3f, target %.2f" $aspect_measured $aspect]
 } else {
   pass [format "core %.1f x %.1f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect_measured]
@@ -91,6 +97,7 @@ if {[llength $north] != 4 || [llength $south] != 4} {
   pass "bank rows: 4 R0 and 4 MX"
 }
 
+set gap_tolerance 1.0 ;# um above the planned gap
 set gap_misses $misses
 foreach row [list $north $south] {
   set previous ""
@@ -99,7 +106,7 @@ foreach row [list $north $south] {
     set box [$inst getBBox]
     if {$previous ne ""} {
       set gap [microns [expr {[$box xMin] - [$previous xMax]}]]
-      if {$gap < $bank_gap || $gap > $bank_gap + 1.0} {
+      if {$gap < $bank_gap || $gap > $bank_gap + $gap_tolerance} {
         miss [format "gap of %.2f um west of %s, target %.0f um" $gap [$inst getName] $bank_gap]
       }
     }
@@ -107,13 +114,14 @@ foreach row [list $north $south] {
   }
 }
 if {$misses == $gap_misses} {
-  pass "bank gaps within 1 um above $bank_gap um"
+  pass "bank gaps within [format %.0f $gap_tolerance] um above $bank_gap um"
 }
 if {[llength $north] == 4 && [llength $south] == 4} {
   set north_box [[lindex $north 0 1] getBBox]
   set south_box [[lindex $south 0 1] getBBox]
   set channel [microns [expr {[$north_box yMin] - [$south_box yMax]}]]
-  if {$channel < $centre_channel || $channel > $centre_channel + 10.0} {
+  set channel_tolerance 10.0 ;# um above the planned channel
+  if {$channel < $centre_channel || $channel > $centre_channel + $channel_tolerance} {
     miss [format "centre channel %.2f um, target %.0f um" $channel $centre_channel]
   } else {
     pass [format "centre channel %.2f um" $channel]
@@ -141,11 +149,16 @@ if {[llength $links] != 1} {
     miss "link macro is not in the north band"
   }
   set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-  if {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > 0.1 * [$core dx]} {
+  set middle_tolerance 0.1 ;# share of the core width
+  if {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > $middle_tolerance * [$core dx]} {
     miss "link macro is not near the middle"
   }
 }
 
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set site_height [microns [$site getHeight]]
+set edge_tolerance 0.2 ;# um
 set macros {}
 set macro_misses $misses
 foreach inst [$block getInsts] {
@@ -156,7 +169,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [microns [expr {[$box xMin] - [$core xMin]}]]
   set y [microns [expr {[$box yMin] - [$core yMin]}]]
-  if {abs($x / 0.46 - round($x / 0.46)) > 0.001 || abs($y / 2.72 - round($y / 2.72)) > 0.001} {
+  if {[off_grid $x $site_width] || [off_grid $y $site_height]} {
     miss "[$inst getName] is off the placement grid"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -164,7 +177,7 @@ foreach inst [$block getInsts] {
   }
   set height [microns [$box getDY]]
   set edge_error [sram_edge_miss [microns [$box yMin]] [$inst getOrient] $height]
-  if {$edge_error > 0.2} {
+  if {$edge_error > $edge_tolerance} {
     miss [format "%s output edge %.2f um off the routed offset" [$inst getName] $edge_error]
   }
 }
@@ -175,50 +188,51 @@ if {$misses == $macro_misses} {
 # KEEP-OUTS
 # No row may reach into a macro's halo. Cells stand on rows only after detailed placement,
 # so a global placement is not held cell by cell.
+set listed_misses 5
+
 proc within_halo {box keep} {
   set halo_dbu [expr {round($::halo * $::units) - 1}]
   return [expr {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
                 [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu}]
 }
 
-set intruders 0
-foreach row [$block getRows] {
-  foreach macro $macros {
-    if {[within_halo [$row getBBox] [$macro getBBox]]} {
-      incr intruders
-      if {$intruders <= 5} {
-        miss "row [$row getName] reaches within $halo um of [$macro getName]"
-      }
-    }
-  }
-}
-if {$intruders == 0} {
-  pass "no row within $halo um of a macro"
-}
-
-if {$stage ne "global"} {
+# The message is a format of the object's name, the halo and the macro's name.
+proc count_intruders {objects message} {
   set intruders 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach macro $macros {
-      if {[within_halo [$inst getBBox] [$macro getBBox]]} {
+  foreach object $objects {
+    foreach macro $::macros {
+      if {[within_halo [$object getBBox] [$macro getBBox]]} {
         incr intruders
-        if {$intruders <= 5} {
-          miss "[$inst getName] lies within $halo um of [$macro getName]"
+        if {$intruders <= $::listed_misses} {
+          miss [format $message [$object getName] $::halo [$macro getName]]
         }
       }
     }
   }
-  if {$intruders == 0} {
+  return $intruders
+}
+
+if {[count_intruders [$block getRows] "row %s reaches within %s um of %s"] == 0} {
+  pass "no row within $halo um of a macro"
+}
+
+if {$stage ne "global"} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  if {[count_intruders $cells "%s lies within %s um of %s"] == 0} {
     pass "no cell within $halo um of a macro"
   }
 }
 
 # PINS
 set y_middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set ingress_reach [expr {[$die dy] / 6.0}] ;# middle third of the west edge
 set x_clock [expr {[$die xMin] + $clock_pin_fraction * [$die dx]}]
+set clock_pin_tolerance 25 ;# um
 set pin_misses 0
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -255,7 +269,7 @@ foreach port [$block getBTerms] {
     miss "pin $name on $layer"
   }
   if {[regexp {^(ing_|dec_clk|dec_rst_n)} $name]} {
-    set expected [expr {$side eq "west" && abs($y - $y_middle) < [$die dy] / 6.0}]
+    set expected [expr {$side eq "west" && abs($y - $y_middle) < $ingress_reach}]
     set where "west edge at mid height"
   } elseif {[regexp {^(cara_|moda_)} $name]} {
     set expected [expr {$side eq "east" && $y > $y_middle}]
@@ -264,7 +278,7 @@ foreach port [$block getBTerms] {
     set expected [expr {$side eq "east" && $y < $y_middle}]
     set where "lower half of the east edge"
   } elseif {$name in {core_clk scan_clk}} {
-    set expected [expr {$side eq "south" && abs($x - $x_clock) < 25 * $units}]
+    set expected [expr {$side eq "south" && abs($x - $x_clock) < $clock_pin_tolerance * $units}]
     set where "south edge at [format %.0f [expr {$x_clock / $units}]] um"
   } elseif {[regexp {^(scan_|core_rst_n)} $name]} {
     set expected [expr {$side eq "south"}]
@@ -288,14 +302,18 @@ if {$signal_layers ne "met1-met4"} {
   miss "signal layers set to $signal_layers"
 }
 set top_routing [$block getMaxRoutingLayer]
-if {$top_routing > 0 && [[[$block getTech] findRoutingLayer $top_routing] getName] ne "met4"} {
-  miss "the database routes signals up to [[[$block getTech] findRoutingLayer $top_routing] getName]"
+if {$top_routing > 0} {
+  set top_layer [[[$block getTech] findRoutingLayer $top_routing] getName]
+  if {$top_layer ne "met4"} {
+    miss "the database routes signals up to $top_layer"
+  }
 }
+set shortest_strap 10 ;# um
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
-        set strap [expr {max([$box getDX], [$box getDY]) > 10 * $units}]
+        set strap [expr {max([$box getDX], [$box getDY]) > $shortest_strap * $units}]
         if {![$box isVia] && $strap && [[$box getTechLayer] getName] ni {met1 met4 met5}} {
           miss "supply strap of [$net getName] on [[$box getTechLayer] getName]"
         }
@@ -315,6 +333,7 @@ pass "signal layers $signal_layers, supply wires on met1, met4 and met5"
 
 # SCAN CHAINS
 # The next stage of a chain is found through any buffers that placement added on the way.
+# A search stops at a few loads, since one load is all that counts.
 proc scan_successors {net end_name} {
   set found {}
   set pending [list $net]
@@ -344,6 +363,7 @@ proc scan_successors {net end_name} {
   return $found
 }
 
+set longest_chain 100000 ;# bound on a trace
 set on_chain [dict create]
 set lengths [dict create]
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -352,7 +372,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   set net [$port getNet]
   set flops {}
   set ended 0
-  while {$net ne "NULL" && [llength $flops] <= 100000} {
+  while {$net ne "NULL" && [llength $flops] <= $longest_chain} {
     set next [scan_successors $net $end_name]
     if {[llength $next] != 1} {
       break
@@ -398,6 +418,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   puts [format "     chain %2d  %-10s %5d flops" $index [lindex $domains 0] [llength $flops]]
 }
 
+# Chains of one domain may differ by two flops and 5% of the longest.
 dict for {domain counts} $lengths {
   set shortest [tcl::mathfunc::min {*}$counts]
   set longest [tcl::mathfunc::max {*}$counts]
@@ -413,7 +434,7 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $on_chain [$inst getName]]} {
     incr unchained
-    if {$unchained <= 5} {
+    if {$unchained <= $listed_misses} {
       miss "flop [$inst getName] is on no chain"
     }
   }
