@@ -18,7 +18,8 @@ foreach line [split $sdc_log "\n"] {
 # TIMING SETUP
 # A raw reset into a synchronizer has no clocked arrival, so the timer calls its endpoint
 # unconstrained although the reset's set_max_delay bounds it. Only endpoints that no timed
-# path reaches count.
+# path reaches count. The seven flags switch on every check of check_setup: no input delay, no
+# output delay, multiple clocks, no clock, unconstrained endpoints, loops, generated clocks.
 foreach check [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set objects {}
   foreach name [lrange $check 1 end] {
@@ -37,6 +38,11 @@ foreach check [sta::check_timing_cmd 1 1 1 1 1 1 1] {
 }
 
 # MACROS
+proc overlaps {box other} {
+  return [expr {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+                [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}]
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -51,13 +57,13 @@ foreach inst $macros {
     puts "macro [$inst getName] is not fixed"
     incr failures
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     puts "macro [$inst getName] lies outside the core"
     incr failures
   }
   foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
       puts "macro [$inst getName] overlaps [$other getName]"
       incr failures
     }
