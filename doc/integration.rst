@@ -3,46 +3,14 @@ Korimako-BBF integration notes
 
 ``bbf`` is a hard block of 3362.6 by 2110.72 um on sky130hd with nine SRAM macros from the
 PDK. It takes PDUs from the uplink decoder on its west edge and sends baseband frames to the
-two modulators on its east edge, and its clocks, core reset and test pins enter on the south
-edge. The port behaviour is specified in the Korimako-BBF interface, and the clock trees and
-reset paths are drawn in the Korimako-BBF clock and reset map.
+two modulators on its east edge. Each port's clock and reset enter beside its port group, and
+``core_clk``, ``scan_clk``, the core reset and the test pins enter on the south edge. The port
+behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
+drawn in the Korimako-BBF clock and reset map.
 
 The figures below are from run e6, the routed database of run f4 after six ECO rounds. The
 sign-off command passed on it, while the insertion and skew targets of ``core_clk`` and
 ``scan_clk`` are still missed.
-
-
-Hand-off views
---------------
-
-The Makefile builds every view from the routed database of the block.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Contents
-   * - GDS
-     - the routed block. The SRAM macros are referenced by name, and their
-       layout comes from the PDK's ``sky130_sram_macros`` library at merge.
-   * - LEF
-     - abstract with the outline, signal pins on met1 to met4, supply pins on
-       met5 and obstructions over the whole block
-   * - Liberty
-     - timing model of the block at the slow and fast sign-off corners. Its
-       bank timing rests on the typical-only SRAM views and is an estimate.
-   * - netlist
-     - gate-level Verilog after the last ECO, scan chains stitched, with the
-       SRAMs as instances
-   * - SPEF
-     - parasitics of the routed block at each sign-off corner
-   * - SDC
-     - one file per mode, ``func`` and ``scan``, with the clocks, port delays
-       and crossing bounds used at sign-off
-
-The LEF and Liberty are abstracts of the signed-off database, so they must be
-rebuilt after any ECO on the block.
 
 
 Views
@@ -50,7 +18,8 @@ Views
 
 ``make views`` writes the hand-off files of a build into ``views/`` under its build folder. They
 come from the final database as it stands and from the sign-off command's extraction of it, so
-the sign-off run comes first, and no flow stage runs again.
+``make signoff`` must have run on the build first. No flow stage runs again, and the views must
+be written again after any ECO on the block.
 
 =======================================  =========================================================
 File                                     Contents
@@ -67,10 +36,12 @@ File                                     Contents
 =======================================  =========================================================
 
 Each model is written in a session of its own, on its corner's sign-off SPEF and from the
-functional SDC without its driving cells. The SDC views are written by ``write_sdc`` at the slow
-corner, so each port delay names the register that the slow corner puts nearest the mean clock
-arrival. The reasons for the exceptions stand only in the project's own constraints. The pin
-order is listed pin by pin in the Korimako-BBF pin order.
+functional SDC without its driving cells. A port delay counts from the mean clock arrival at the
+block's registers (see Clocks below), and ``write_sdc`` gives that reference as the clock pin of
+one register (``-reference_pin``). The SDC views are written at the slow corner, so that
+register is the one whose arrival the slow corner puts nearest the mean. The reasons for the
+exceptions stand only in the project's own constraints. The pin order is listed pin by pin in
+the Korimako-BBF pin order.
 
 ``make views-check`` reads the views back as the top would, and did so on run e6:
 
@@ -78,7 +49,7 @@ order is listed pin by pin in the Korimako-BBF pin order.
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
   its clock tree paths, 1.760, 1.703 and 1.785 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
-- sta reads ``bbf.v`` with each corner's SPEF and both SDC views. Every net with a load is
+- sta reads ``bbf.v`` with the slow and fast SPEF and both SDC views. Every net with a load is
   annotated, and the worst slacks equal sign-off's: setup 0.303 and hold 0.302 ns at ss, 4.616
   and 0.031 ns at ff in ``func``, 14.824 and 0.347 ns at ss, 17.156 and 0.031 ns at ff in
   ``scan``. The setup at ff is an SRAM read path and an estimate.
@@ -198,20 +169,19 @@ The port budgets of the SDC count from the mean clock arrival at the block's reg
 The top must therefore clock each neighbour's port registers at about that mean after the
 block's clock pin, given in the last column below. A neighbour clocked earlier by some amount
 gains that much setup budget and needs as much minimum delay outside for hold, and one clocked
-later the reverse. The table gives
-the arrivals at the block's own port registers, from its clock pin driven as in the SDC, in our
-timing session on run e6 with the sign-off SPEF of each corner and the SDC derates. The ranges
-run from the earliest early to the latest late arrival, and the mean is the sign-off clocks
-check's figure over all registers of the clock.
+later the reverse. The table gives the arrivals at the block's own port registers, from its
+clock pin driven as in the SDC, in our timing session on run e6 with the sign-off SPEF of each
+corner and the SDC derates. The ranges run from the earliest early to the latest late arrival,
+and the mean is the sign-off clocks check's figure over all registers of the clock.
 
-=========================  ============  =========  ============  ============  ============
-Ports                      Clock         Registers  ss (ns)       ff (ns)       Mean, ss, ff
-=========================  ============  =========  ============  ============  ============
-``ing_*``                  ``dec_clk``   903        1.87 to 2.13  0.71 to 0.81  2.01, 0.77
-``cara_*``                 ``moda_clk``  60         1.83 to 2.09  0.70 to 0.81  1.96, 0.75
-``carb_*``                 ``modb_clk``  60         1.94 to 2.20  0.73 to 0.84  2.07, 0.78
-``scan_in``, ``scan_out``  ``scan_clk``  32         3.55 to 5.00  1.33 to 1.93  4.24, 1.63
-=========================  ============  =========  ============  ============  ============
+=========================  ============  ==============  ============  ============  ============
+Ports                      Clock         Port registers  ss (ns)       ff (ns)       Mean, ss, ff
+=========================  ============  ==============  ============  ============  ============
+``ing_*``                  ``dec_clk``   903             1.87 to 2.13  0.71 to 0.81  2.01, 0.77
+``cara_*``                 ``moda_clk``  60              1.83 to 2.09  0.70 to 0.81  1.96, 0.75
+``carb_*``                 ``modb_clk``  60              1.94 to 2.20  0.73 to 0.84  2.07, 0.78
+``scan_in``, ``scan_out``  ``scan_clk``  32              3.55 to 5.00  1.33 to 1.93  4.24, 1.63
+=========================  ============  ==============  ============  ============  ============
 
 No port is timed against ``core_clk``, so its insertion enters no top-level budget.
 
