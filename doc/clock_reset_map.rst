@@ -9,7 +9,9 @@ Clocks
 
 The figures are run e6's at ss, on the sign-off extraction with the SDC derates, for the rising
 edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew its
-width. Cells are counted from the pin to the register.
+width. Cells are counted from the pin to the register. The register counts leave out the 18
+SRAM clock pins, which the project's clock measurement (``scripts/clock_targets.tcl``) counts as
+sinks (10,862 on ``core_clk``). The target is the insertion limit and then the skew limit.
 
 =================  ==============  =========  ========  ============  =========  ===============
 Tree               Pin (um)        Registers  Cells     Arrival (ns)  Skew (ns)  Target (ns)
@@ -32,10 +34,10 @@ scan_clk, all      south, x 1686   12,114     8 to 15   3.91 to 5.21  1.30      
 - scan_clk: its pin buffer drives the core mux, and a branch buffer, a repeater and one delay
   cell feed each other mux.
 
-Data crosses only through async FIFOs (16 x 36 and 8 x 38 bits from dec, 32 x 36 to each
-carrier), control through two-flop synchronizers (those named below, ``u_to_core_sync`` from
-each carrier, and the pointer and flush synchronizers of each FIFO), and every crossing is
-bounded by one core period (13.333 ns) without a hold check.
+Data crosses only through async FIFOs (entries by bits: 16 x 36 and 8 x 38 from ``dec_clk``,
+32 x 36 to each carrier), control through two-flop synchronizers (those named below,
+``u_to_core_sync`` from each carrier, and the pointer and flush synchronizers of each FIFO), and
+every crossing is bounded by one core period (13.333 ns) without a hold check.
 
 Resets
 ------
@@ -54,9 +56,10 @@ its clock. The core regions are 0 (ingress core side, writer, configuration), 1 
 state, banks), 2 and 3 (carrier A and B core sides). A carrier reset reaches its core side only
 as the FIFO flush, which is the abort of that carrier core.
 
-#. ``core_rst_n`` falls and ``core_closing`` rises. It reaches dec, moda and modb through
-   ``u_ingress.u_closing_sync`` and each ``u_to_mod_sync``. Each drops its ready and reports
-   closed through ``u_core_reset.u_closed_sync``, which has no reset.
+#. ``core_rst_n`` falls and ``core_closing`` rises. It reaches the ``dec_clk``, ``moda_clk`` and
+   ``modb_clk`` domains through ``u_ingress.u_closing_sync`` and each ``u_to_mod_sync``. Each
+   drops its ready and reports closed through ``u_core_reset.u_closed_sync``, which has no
+   reset.
 #. With all three closed, the regions assert on ``core_clk`` and every async FIFO flushes.
 #. After ``core_rst_n`` rises, the regions release at about the 7th ``core_clk`` edge and
    ``core_closing`` falls at about the 10th. Each port reopens on its own FIFO flush.
