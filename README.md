@@ -138,16 +138,28 @@ own, and routes every change with its antenna repair (diodes, then a buf_16 besi
 that three diode rounds leave). The fill starts from the second round (`BBF_FINISH_FROM`,
 default `eco2`; `route` or `eco` start it earlier).
 
-Other targets: `make synth`, `make cell-count`, `make floorplan`, `make global`, `make
-place`, `make clock`, `make route`, `make final`, `make gds`, `make rc`, `make views` (GDS,
-abstract LEF, Liberty at ss and ff, netlists with and without supply pins, the sign-off
-extraction's SPEF at each corner, SDC of both modes), `make views-check` and `make
-views-check-selftest` (the views read back in OpenROAD and OpenSTA), `make pin-order`,
-`make clock-targets`, `make check-floorplan-selftest`,
-`make check-placed-selftest` (with `CHECK_STAGE=place` the placed checks and their
-self-tests run on the detailed placement instead of the global one), `make clock-targets-selftest`, `make
-gds-selftest`, `make xcheck-selftest`, `make xcheck-models`, `make xcheck-models-selftest`, `make scan-shift`, `make
-scan-shift-selftest`, `make model`, `make model-test`.
+Other targets, each on the build folder `BBF_BUILD` (default `build/bbf`) with `BBF_THREADS`
+threads (default 12):
+
+- Flow stages, each with the stages before it: `make synth`, `make floorplan`, `make global`,
+  `make place`, `make clock`, `make route`, `make eco`, `make final`, `make gds`.
+- Hand-off: `make views` (GDS, abstract LEF, Liberty at ss and ff, netlists with and without
+  supply pins, the sign-off extraction's SPEF at each corner, SDC of both modes), which needs
+  `make signoff` to have run on the build. `make views-check` reads the views back in OpenROAD
+  and OpenSTA. `make pin-order PIN_ORDER_RUN=<run>` writes the pin order document from the
+  final database and the SDC views.
+- Checks: `make check-floorplan` and `make check-placed` (on the global placement, or on the
+  detailed one with `CHECK_STAGE=place`), `make clock-targets` (insertion, skew and utilization
+  of `final.odb`, on the SPEF named by `CLOCK_SPEF` or else on placement estimates), `make
+  scan-shift` (on `place.odb` unless `SCAN_DB` names another database), `make xcheck` (the
+  four-state reset simulation) and `make xcheck-models`.
+- Self-tests, in which each check must fail on a broken input: `make check-floorplan-selftest`,
+  `make check-placed-selftest`, `make clock-targets-selftest`, `make scan-shift-selftest`, `make
+  gds-selftest`, `make views-check-selftest`, `make xcheck-selftest`, `make
+  xcheck-models-selftest`.
+- Others: `make cell-count` (synthesis again at 12 and 24 beams, the ends of the accepted
+  range), `make rc`, `make model` (the Murphi models) and `make model-test` (the reference
+  model's tests).
 
 Tools the project needs, as installed on the build machine:
 
@@ -166,11 +178,11 @@ Tools the project needs, as installed on the build machine:
 | `rtl/` | SystemVerilog, one module per file; top `bbf` |
 | `tb/` | self-checking testbench and the SRAM simulation models |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/` | vectors written by `model/gen_cases.py`, the four-state and scan shift benches |
+| `tests/` | vectors written by `model/gen_cases.py` (`tests/cases`), the four-state and scan shift benches |
 | `constraints/` | SDC for the `func` and `scan` modes |
 | `flow/` | Tcl flow library (`flow/lib`) and the block's stage scripts (`flow/bbf`) |
-| `mk/` | make fragments |
-| `scripts/` | checks of the project's own and the GDS streaming |
+| `mk/` | make fragments included by the Makefile, one per stage or group of checks |
+| `scripts/` | the project's own checks (floorplan, placed design, clock targets, scan shift, view read-back), the pin order and wire estimate generators, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review, integration notes, clock and reset map |
+| `doc/` | specification, interface, pin order, design review, integration notes, clock and reset map |
 | `runs/` | run table and records |
