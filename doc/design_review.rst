@@ -81,10 +81,12 @@ layout covers are in run records c2 and f1.
      - ``scan_clk`` runs through the core tree, and from the south edge to the
        farthest bank the insertion reaches 3.0 to 3.8 ns against 3.0 ns.
      - serious
-     - Clock pins at mid-south beside the core root mux, core tree 2.8 ns and
-       the other trees 1.8 ns, core logic within about 3 mm of the root.
-     - clock insertion script (runs c2 and f1); the core_clk and scan_clk
-       insertion still misses, see the pending list
+     - Clock pins on the south edge beside the core root mux (at 0.655 of the
+       width since run c4), no port buffers on the clocks, core tree 2.8 ns
+       and the other trees 1.8 ns, core logic within about 3 mm of the root.
+     - clock insertion script (runs c2, f1, c4); the core_clk and scan_clk
+       insertion still misses after the attempts of run c4, see the pending
+       list
    * - R10
      - A commit from the writer reaches a carrier before the last word has
        passed the write slices to the eastmost bank, and the carrier reads
