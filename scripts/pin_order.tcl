@@ -1,8 +1,15 @@
 source [file join [file dirname [info script]] .. flow bbf setup.tcl]
 
-set database [expr {[info exists ::env(PIN_ORDER_DB)] ? $::env(PIN_ORDER_DB) : "$build_dir/final.odb"}]
-set sdc_dir [expr {[info exists ::env(PIN_ORDER_SDC_DIR)] ? $::env(PIN_ORDER_SDC_DIR) : "$build_dir/views"}]
-set document [expr {[info exists ::env(PIN_ORDER_DOC)] ? $::env(PIN_ORDER_DOC) : "$root/doc/pin_order.rst"}]
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set database [setting PIN_ORDER_DB $build_dir/final.odb]
+set sdc_dir [setting PIN_ORDER_SDC_DIR $build_dir/views]
+set document [setting PIN_ORDER_DOC $root/doc/pin_order.rst]
 set run $::env(PIN_ORDER_RUN)
 
 # CLOCK OF EACH PORT
@@ -83,9 +90,14 @@ foreach bterm [$block getBTerms] {
   if {$side eq ""} {
     error "$name lies on no edge of the die"
   }
-  set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
-  dict lappend edges $side [list [expr {$along / $units}] $name [string tolower [$bterm getIoType]] \
-    [port_clock $name] [[$box getTechLayer] getName]]
+  if {$side in {west east}} {
+    set along [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  } else {
+    set along [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  set direction [string tolower [$bterm getIoType]]
+  set layer [[$box getTechLayer] getName]
+  dict lappend edges $side [list [expr {$along / $units}] $name $direction [port_clock $name] $layer]
 }
 
 # DOCUMENT
@@ -100,7 +112,7 @@ dict for {side pins} $edges {
 }
 set header {Pin Direction Clock Side Layer {Position (um)}}
 set sizes {}
-foreach index {0 1 2 3 4 5} {
+for {set index 0} {$index < [llength $header]} {incr index} {
   set size [string length [lindex $header $index]]
   foreach row $rows {
     set size [expr {max($size, [string length [lindex $row $index]])}]
@@ -123,7 +135,7 @@ proc and_list {words} {
 proc paragraph {out text} {
   set line ""
   foreach word [split $text " "] {
-    if {$line ne "" && [string length "$line $word"] > 95} {
+    if {$line ne "" && [string length "$line $word"] > $::text_width} {
       puts $out $line
       set line $word
     } else {
@@ -134,9 +146,21 @@ proc paragraph {out text} {
   puts $out ""
 }
 
-set signal_sides [dict keys [dict filter $edges script {side pins} { expr {[llength $pins] > 0} }]]
-set supply_sides [lmap side [dict keys $edges] { expr {[dict exists $supply_edges $side] ? $side : [continue]} }]
-set supply_layers [lsort -unique [concat {*}[lmap side $supply_sides { dict keys [dict get $supply_edges $side] }]]]
+set signal_sides {}
+set supply_sides {}
+set supply_layers {}
+dict for {side pins} $edges {
+  if {[llength $pins] > 0} {
+    lappend signal_sides $side
+  }
+  if {[dict exists $supply_edges $side]} {
+    lappend supply_sides $side
+    lappend supply_layers {*}[dict keys [dict get $supply_edges $side]]
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+
+set text_width 95
 set out [open $document w]
 puts $out "Korimako-BBF pin order"
 puts $out "======================"
