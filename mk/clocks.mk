@@ -1,4 +1,3 @@
-BBF_BUILD ?= build/bbf
 CLOCK_THREADS := 4
 CLOCK_SPEF ?=
 CLOCK_SELFTEST := $(BBF_BUILD)/clock_selftest

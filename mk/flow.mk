@@ -1,4 +1,3 @@
-BBF_BUILD ?= build/bbf
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORE_PERIOD_PS := 13333
