@@ -1,11 +1,18 @@
 source [file join [file dirname [info script]] .. flow bbf setup.tcl]
 
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build_dir/clock_targets.rpt"}]
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set database [setting CLOCK_DB $build_dir/final.odb]
+set spef [setting CLOCK_SPEF ""]
+set report_file [setting CLOCK_REPORT $build_dir/clock_targets.rpt]
 set mode_sdc [dict create \
-  func [expr {[info exists ::env(CLOCK_SDC_FUNC)] ? $::env(CLOCK_SDC_FUNC) : "$root/constraints/bbf_func.sdc"}] \
-  scan [expr {[info exists ::env(CLOCK_SDC_SCAN)] ? $::env(CLOCK_SDC_SCAN) : "$root/constraints/bbf_scan.sdc"}]]
+  func [setting CLOCK_SDC_FUNC $root/constraints/bbf_func.sdc] \
+  scan [setting CLOCK_SDC_SCAN $root/constraints/bbf_scan.sdc]]
 set data_prefix [file rootname $report_file]
 
 # TARGETS
@@ -219,13 +226,16 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
-set utilization_line [format "utilization %.2f%% (cells %.0f um2 and macros %.0f um2 over the core %.0f um2, plan start %.0f%%)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]
+set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_line [format \
+  "utilization %.2f%% (cells %.0f um2 and macros %.0f um2 over the core %.0f um2, plan start %.0f%%)" \
+  $measured_utilization $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]
 
 # MEASUREMENT BY MODE
 lappend lines "database $database"
 lappend lines "parasitics [expr {$spef eq "" ? "estimate_parasitics -placement" : "SPEF $spef"}]"
-lappend lines "arrivals of the rise edge at the source port, at [dict get $corners slow] with the SDC derates: insertion is the latest late arrival, skew its distance from the earliest late one"
+lappend lines [join [list "arrivals of the rise edge at the source port, at [dict get $corners slow] with the SDC derates:" \
+  "insertion is the latest late arrival, skew its distance from the earliest late one"]]
 lappend lines [format "%-4s %-8s %6s %12s %10s %8s %10s %11s  %s" \
   mode clock sinks insertion_ns target_ns skew_ns target_ns earliest_ns result]
 set measured {}
@@ -288,13 +298,11 @@ foreach mode [dict keys $mode_sdc] {
       $mode $clock $sinks $insertion $insertion_limit $skew $skew_limit $first $result]
 
     # WORST SINKS
-    puts "$mode $clock latest sinks"
-    foreach sink $latest {
-      puts [format "  %8.3f ns %s" {*}$sink]
-    }
-    puts "$mode $clock earliest sinks"
-    foreach sink $earliest {
-      puts [format "  %8.3f ns %s" {*}$sink]
+    foreach {label worst} [list latest $latest earliest $earliest] {
+      puts "$mode $clock $label sinks"
+      foreach sink $worst {
+        puts [format "  %8.3f ns %s" {*}$sink]
+      }
     }
   }
 }
