@@ -60,21 +60,22 @@ $(BBF_BUILD)/final.def $(BBF_BUILD)/final.v $(BBF_BUILD)/final_physical.v $(BBF_
 	@test -f $@
 
 # GDS
+# $(1) is the GDS file and $(2) the LEF files.
+define stream_gds
+$(KLAYOUT) -r scripts/stream_gds.py -rd top=bbf \
+  -rd def_file=$(BBF_BUILD)/final.def -rd gds_file=$(1) \
+  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+  -rd lef_files="$(2)" -rd cell_gds_files="$(STREAM_GDS)"
+endef
+
 $(BBF_BUILD)/final.gds: $(BBF_BUILD)/final.def scripts/stream_gds.py $(STREAM_GDS)
-	$(KLAYOUT) -r scripts/stream_gds.py -rd top=bbf \
-	  -rd def_file=$(BBF_BUILD)/final.def -rd gds_file=$@ \
-	  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	  -rd lef_files="$(STREAM_LEFS)" -rd cell_gds_files="$(STREAM_GDS)" \
-	  > $(BBF_BUILD)/gds.log 2>&1 || { tail -n 30 $(BBF_BUILD)/gds.log; exit 1; }
+	$(call stream_gds,$@,$(STREAM_LEFS)) > $(BBF_BUILD)/gds.log 2>&1 || { tail -n 30 $(BBF_BUILD)/gds.log; exit 1; }
 	grep -E "^(via|signal vias)" $(BBF_BUILD)/gds.log
 
 # The stream without the technology LEF loses the vias that it defines and must fail.
 gds-selftest: $(BBF_BUILD)/final.def
 	mkdir -p $(BBF_BUILD)/selftest
-	if $(KLAYOUT) -r scripts/stream_gds.py -rd top=bbf \
-	  -rd def_file=$(BBF_BUILD)/final.def -rd gds_file=$(BBF_BUILD)/selftest/final.gds \
-	  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	  -rd lef_files="$(filter-out %.tlef,$(STREAM_LEFS))" -rd cell_gds_files="$(STREAM_GDS)" \
+	if $(call stream_gds,$(BBF_BUILD)/selftest/final.gds,$(filter-out %.tlef,$(STREAM_LEFS))) \
 	  > $(BBF_BUILD)/selftest/gds.log 2>&1; then \
 	  echo "stream_gds.py passed a DEF streamed without its technology LEF"; exit 1; \
 	fi

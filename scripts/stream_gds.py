@@ -56,6 +56,8 @@ for cell in output.each_cell():
 
 # VIAS
 # Every via that the DEF places must come out as an instance of its via cell in the top cell.
+# In a routed segment a via name follows the closing parenthesis of a point, as in
+# "NEW met1 ( 2978270 1549890 ) M1M2_PR", where RECT, VIRTUAL and MASK are keywords instead.
 expected = {}
 signal_vias = 0
 section = None
