@@ -30,9 +30,12 @@ scan-shift: scan-netlist
 	grep -qx "exit status 0" $(SCAN_BUILD)/shift.log
 	grep -qx "16 passed, 0 failed" $(SCAN_BUILD)/shift.log
 
-# A copy of the netlist with one SCD pin tied low must fail on exactly one chain.
+# A copy of the netlist with one SCD pin tied low must fail on exactly one chain. Any pin
+# will do.
+SCAN_TIED_PIN := 5000
+
 scan-shift-selftest: scan-netlist
-	awk '/\.SCD\(/ && ++count == 5000 {sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)")} {print}' \
+	awk '/\.SCD\(/ && ++count == $(SCAN_TIED_PIN) {sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)")} {print}' \
 	  $(SCAN_BUILD)/bbf_scan.v > $(SCAN_BUILD)/bbf_scan_broken.v
 	! cmp -s $(SCAN_BUILD)/bbf_scan.v $(SCAN_BUILD)/bbf_scan_broken.v
 	$(call scan_simulate,$(SCAN_BUILD)/bbf_scan_broken.v,selftest)

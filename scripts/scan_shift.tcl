@@ -1,6 +1,7 @@
 set database $::env(SCAN_DB)
 set build_dir [file normalize $::env(SCAN_BUILD)]
 set chains 16
+set longest_chain 100000 ;# bound on a trace
 file mkdir $build_dir
 
 read_db $database
@@ -23,8 +24,7 @@ proc next_stops {net out_port} {
   set stops {}
   set pending [list $net]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net]
     foreach port [$net getBTerms] {
       if {[$port getName] eq $out_port} {
         lappend stops port
@@ -63,7 +63,7 @@ for {set index 0} {$index < $chains} {incr index} {
     }
     incr count
     set net [[$stop findITerm Q] getNet]
-    if {$net eq "NULL" || $count > 100000} {
+    if {$net eq "NULL" || $count > $longest_chain} {
       error "chain $index: open at [$stop getName]"
     }
   }
