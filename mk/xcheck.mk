@@ -39,14 +39,12 @@ XCHECK_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -DSRAM_FOUR_STATE
 	$(XCHECK_CELLS)/primitives.v $(XCHECK_CELLS)/sky130_fd_sc_hd.v $^ \
 	> $(@D)/compile.log 2>&1 || { grep -v "sorry: constant selects" $(@D)/compile.log; exit 1; }
 
-$(XCHECK_BUILD)/good/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/good/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
-	$(XCHECK_COMPILE)
+define xcheck_bench
+$(XCHECK_BUILD)/$(1)/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/$(1)/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
+	$$(XCHECK_COMPILE)
+endef
 
-$(XCHECK_BUILD)/broken/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/broken/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
-	$(XCHECK_COMPILE)
-
-$(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp: $(XCHECK_MODELS) $(addprefix $(XCHECK_BUILD)/unwritten/,$(XCHECK_DESIGN)) $(XCHECK_BENCH)
-	$(XCHECK_COMPILE)
+$(foreach copy,good broken unwritten,$(eval $(call xcheck_bench,$(copy))))
 
 # SRAM MODELS
 # The bench has its own timescale and goes first, since the models have none.
@@ -60,47 +58,46 @@ $(XCHECK_BUILD)/models/two_state.vvp: $(XCHECK_MODEL_BENCH) $(XCHECK_MODELS)
 	mkdir -p $(@D)
 	iverilog -g2012 -s bbf_sram_model_tb -o $@ $^
 
+# RUNS
+# $(1) is the simulation and $(2) its log. A run passes with every check passed.
+define xcheck_pass
+timeout $(XCHECK_TIMEOUT) vvp -n $(1) > $(2) 2>&1; \
+status=$$?; \
+grep -v "finish called" $(2); \
+test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(2)
+endef
+
+# $(1) is the simulation, $(2) its log, $(3) what was broken and $(4) the lines to show
+# beside the count.
+define xcheck_fail
+if timeout $(XCHECK_TIMEOUT) vvp -n $(1) > $(2) 2>&1; then \
+  cat $(2); \
+  echo "$(3)"; \
+  exit 1; \
+fi
+grep -E "$(4)|passed, [1-9][0-9]* failed" $(2)
+endef
+
 xcheck-models: $(XCHECK_BUILD)/models/four_state.vvp
-	timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/models/four_state.log 2>&1; \
-	status=$$?; \
-	grep -v "finish called" $(XCHECK_BUILD)/models/four_state.log; \
-	test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(XCHECK_BUILD)/models/four_state.log
+	$(call xcheck_pass,$<,$(XCHECK_BUILD)/models/four_state.log)
 
 # The two-state models return the fixed pattern, which the model bench must refuse.
 xcheck-models-selftest: $(XCHECK_BUILD)/models/two_state.vvp
-	if timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/models/two_state.log 2>&1; then \
-	  cat $(XCHECK_BUILD)/models/two_state.log; \
-	  echo "model bench passed the two-state models"; \
-	  exit 1; \
-	fi
-	grep -E "^FAIL|passed, [1-9][0-9]* failed" $(XCHECK_BUILD)/models/two_state.log
+	$(call xcheck_fail,$<,$(XCHECK_BUILD)/models/two_state.log,model bench passed the two-state models,^FAIL)
 	grep -q "^FAIL read colliding with a write: bank beefbeef" $(XCHECK_BUILD)/models/two_state.log
 	grep -q "^FAIL output without a read: bank beefbeef" $(XCHECK_BUILD)/models/two_state.log
 
-# RUNS
+# FOUR-STATE RESET SIMULATION
 xcheck: $(XCHECK_BUILD)/good/bbf_xcheck.vvp xcheck-models
-	timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/good/xcheck.log 2>&1; \
-	status=$$?; \
-	grep -v "finish called" $(XCHECK_BUILD)/good/xcheck.log; \
-	test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(XCHECK_BUILD)/good/xcheck.log
+	$(call xcheck_pass,$<,$(XCHECK_BUILD)/good/xcheck.log)
 
 # The bench must fail on the broken copy and name the carrier valid outputs, and on the unwritten copy and
 # name its unknown frame words.
 xcheck-selftest: $(XCHECK_BUILD)/broken/bbf_xcheck.vvp $(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp xcheck-models-selftest
-	if timeout $(XCHECK_TIMEOUT) vvp -n $< > $(XCHECK_BUILD)/broken/xcheck.log 2>&1; then \
-	  cat $(XCHECK_BUILD)/broken/xcheck.log; \
-	  echo "bench passed the copy without the carrier valid reset"; \
-	  exit 1; \
-	fi
-	grep -E "cara_valid is|carb_valid is|passed, [1-9][0-9]* failed" $(XCHECK_BUILD)/broken/xcheck.log
+	$(call xcheck_fail,$<,$(XCHECK_BUILD)/broken/xcheck.log,bench passed the copy without the carrier valid reset,cara_valid is|carb_valid is)
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(XCHECK_BUILD)/broken/xcheck.log
 	grep -q "cara_valid is x after release of every reset" $(XCHECK_BUILD)/broken/xcheck.log
 	grep -q "carb_valid is x after release of every reset" $(XCHECK_BUILD)/broken/xcheck.log
-	if timeout $(XCHECK_TIMEOUT) vvp -n $(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp > $(XCHECK_BUILD)/unwritten/xcheck.log 2>&1; then \
-	  cat $(XCHECK_BUILD)/unwritten/xcheck.log; \
-	  echo "bench passed the copy without the lane 1 writes"; \
-	  exit 1; \
-	fi
-	grep -E "frame word|unknown A|passed, [1-9][0-9]* failed" $(XCHECK_BUILD)/unwritten/xcheck.log
+	$(call xcheck_fail,$(XCHECK_BUILD)/unwritten/bbf_xcheck.vvp,$(XCHECK_BUILD)/unwritten/xcheck.log,bench passed the copy without the lane 1 writes,frame word|unknown A)
 	grep -q "carrier A frame word" $(XCHECK_BUILD)/unwritten/xcheck.log
 	grep -q "unknown A [1-9][0-9]*, B [1-9][0-9]*," $(XCHECK_BUILD)/unwritten/xcheck.log
