@@ -5,7 +5,11 @@ load_stage global
 # REPAIR
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
-repair_design_with_scan_nets
+# Nets longer than max_wire_um get repeaters here, at placement only. Run f4's global route put
+# 9,000 of its 10,011 antenna diodes on the 2,500 nets that span more than 400 um, up to 66 on
+# one net. At global route every repeater reroutes the design incrementally, and the same
+# repair had made no progress after 25 minutes (run g1).
+repair_design_with_scan_nets -max_wire_length $max_wire_um
 global_connect
 
 # DETAILED PLACEMENT

@@ -79,14 +79,10 @@ proc set_cell_padding {} {
 # slew limit on 2,684 pins (run f1). The case analysis is lifted for the repair and set again
 # as the SDC sets it. scan_clk stays held: the functional SDC has no clock on it, and the clock
 # stage finds the root muxes on its unbuffered net.
-#
-# Nets longer than max_wire_um get repeaters. Run f4's global route put 9,000 of its 10,011
-# antenna diodes on the 2,500 nets that span more than 400 um, up to 66 on one net, and the
-# ECO rounds later gave the same nets repeater chains for slew.
 proc repair_design_with_scan_nets {args} {
   set ports [get_ports {scan_mode scan_en scan_in*}]
   unset_case_analysis $ports
-  repair_design -max_wire_length $::max_wire_um {*}$args
+  repair_design {*}$args
   set_case_analysis 0 $ports
 }
 
