@@ -29,9 +29,13 @@ if {[info commands ord::get_db] eq ""} {
   # The physical netlist keeps the supply ports, and its only cells without timing are
   # fill and tap cells.
   if {$netlist eq "bbf_physical.v"} {
-    set empty [lsort -unique [lmap cell [get_cells *] {
-      expr {[get_property $cell liberty_cell] eq "NULL" ? [get_property $cell ref_name] : [continue]}
-    }]]
+    set empty {}
+    foreach cell [get_cells *] {
+      if {[get_property $cell liberty_cell] eq "NULL"} {
+        lappend empty [get_property $cell ref_name]
+      }
+    }
+    set empty [lsort -unique $empty]
     puts "cells [llength [get_cells *]], ports [llength [get_ports *]], without timing: $empty"
     foreach master $empty {
       if {![regexp {^sky130_fd_sc_hd__(fill|tapvpwrvgnd)_\d+$} $master]} {
@@ -114,9 +118,14 @@ puts "abstract: [dict size $pins] signal pins, [llength $supplies] supply pin sh
 # TIMING MODEL
 read_liberty $library_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib
 read_liberty $views_dir/bbf_$corner.lib
-# get_lib_pins lists each bus and each of its bits.
+# get_lib_pins lists each bus and each of its bits, so a bus name is left out.
 set model_pins [lmap pin [get_lib_pins bbf_$corner/bbf/*] { get_name $pin }]
-set model_bits [lmap pin $model_pins { expr {[lsearch -glob $model_pins "$pin\\\[*"] >= 0 ? [continue] : $pin} }]
+set model_bits {}
+foreach pin $model_pins {
+  if {[lsearch -glob $model_pins "$pin\\\[*"] < 0} {
+    lappend model_bits $pin
+  }
+}
 if {[lsort $model_bits] ne [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]} {
   fail "bbf_$corner.lib and bbf.lef name different pins"
 }
@@ -153,7 +162,8 @@ set source [open $views_dir/bbf_func.sdc]
 set constraints [read $source]
 close $source
 set clock_ports {}
-foreach {line clock period port} [regexp -all -inline -line {^create_clock -name (\w+) -period (\S+) \[get_ports \{(\w+)\}\]$} $constraints] {
+set clock_pattern {^create_clock -name (\w+) -period (\S+) \[get_ports \{(\w+)\}\]$}
+foreach {line clock period port} [regexp -all -inline -line $clock_pattern $constraints] {
   create_clock -name $clock -period $period [get_ports $port]
   lappend clock_ports $port
   set periods($clock) $period
@@ -173,6 +183,7 @@ foreach line [split $latency_report \n] {
   }
 }
 
+set delay_pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$}
 set shifted {}
 foreach line [split $constraints \n] {
   if {[regexp {^current_design |get_lib_cells \{sky130_sram_} $line]} {
@@ -181,8 +192,7 @@ foreach line [split $constraints \n] {
   if {[regexp {^set_driving_cell .*\[get_ports \{(\w+)\}\]$} $line -> port] && $port in $clock_ports} {
     continue
   }
-  if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} \
-      $line -> direction delay clock before after]} {
+  if {[regexp $delay_pattern $line -> direction delay clock before after]} {
     if {![info exists insertion($clock)]} {
       fail "bbf_$corner.lib: no clock tree path on $clock"
     }
