@@ -238,6 +238,9 @@ while {[gets $platform line] >= 0} {
 close $platform
 
 # LAYERS WITH ROUTED WIRE
+# A layer or cut gets values of its own only with enough routed wire or vias to fit them.
+set least_wire 1000.0 ;# um
+set least_vias 1000
 set fitted_layers {}
 foreach layer $layers {
   set total 0.0
@@ -245,7 +248,7 @@ foreach layer $layers {
     set total [expr {$total + $length($key)}]
   }
   puts [format "routed %-5s %10.0f um" $layer $total]
-  if {$total > 1000.0} {
+  if {$total > $least_wire} {
     lappend fitted_layers $layer
   }
 }
@@ -256,7 +259,7 @@ foreach cut $cuts {
     incr total $vias($key)
   }
   puts [format "routed %-5s %10d vias" $cut $total]
-  if {$total > 1000} {
+  if {$total > $least_vias} {
     lappend fitted_cuts $cut
   }
 }
@@ -293,6 +296,11 @@ foreach kind {signal clock} {
 }
 
 # FITS PER CORNER
+# Nets below the floors (1 fF, 10 ohm) are left out of the fit quality, where a ratio of small
+# values says little.
+set capacitance_floor 1.0
+set resistance_floor 10.0
+set most_missing 100
 set values [dict create]
 dict for {corner file} $spef_files {
   set nets {}
@@ -315,7 +323,7 @@ dict for {corner file} $spef_files {
       $lengths $counts [list $steiner($name,h) $steiner($name,v)]]
   }
   puts "$corner: [llength $nets] nets, $missing of the SPEF not in the database"
-  if {$missing > 100} {
+  if {$missing > $most_missing} {
     error "$missing nets of $file not found in the database"
   }
 
@@ -331,8 +339,8 @@ dict for {corner file} $spef_files {
   }
   set layer_c [least_squares $c_rows]
   set layer_r [least_squares $r_rows]
-  puts "$corner layer capacitance: [fit_quality $c_rows $layer_c 1.0]"
-  puts "$corner layer and via resistance: [fit_quality $r_rows $layer_r 10.0]"
+  puts "$corner layer capacitance: [fit_quality $c_rows $layer_c $capacitance_floor]"
+  puts "$corner layer and via resistance: [fit_quality $r_rows $layer_r $resistance_floor]"
   foreach layer $fitted_layers c $layer_c r [lrange $layer_r 0 [llength $fitted_layers]-1] {
     dict set values $corner layer $layer [list $c $r]
     puts [format "%s %-5s %.4f fF/um %.4f ohm/um" $corner $layer $c $r]
@@ -366,8 +374,10 @@ dict for {corner file} $spef_files {
     set c [least_squares $c_rows]
     set r [least_squares $r_rows]
     dict set values $corner $label [list {*}$c {*}$r]
-    puts [format "%s %s per direction h %.4f v %.4f fF/um: %s" $corner $label {*}$c [fit_quality $c_rows $c 1.0]]
-    puts [format "%s %s per direction h %.4f v %.4f ohm/um: %s" $corner $label {*}$r [fit_quality $r_rows $r 10.0]]
+    puts [format "%s %s per direction h %.4f v %.4f fF/um: %s" $corner $label {*}$c \
+      [fit_quality $c_rows $c $capacitance_floor]]
+    puts [format "%s %s per direction h %.4f v %.4f ohm/um: %s" $corner $label {*}$r \
+      [fit_quality $r_rows $r $resistance_floor]]
   }
 }
 
@@ -394,9 +404,11 @@ proc rc_lines {values prefix indent} {
     lappend lines "${indent}set_layer_rc${prefix} -via $cut -resistance $r"
   }
   foreach kind {signal clock} {
-    lassign [dict get $values $kind] h_c v_c h_r v_r
-    lappend lines [format "%sset_wire_rc%s -%s -h_capacitance %.4e -v_capacitance %.4e -h_resistance %.4e -v_resistance %.4e" \
-      $indent $prefix $kind [expr {$h_c * 1e-3}] [expr {$v_c * 1e-3}] [expr {$h_r * 1e-3}] [expr {$v_r * 1e-3}]]
+    set options {}
+    foreach option {h_capacitance v_capacitance h_resistance v_resistance} value [dict get $values $kind] {
+      append options [format " -%s %.4e" $option [expr {$value * 1e-3}]]
+    }
+    lappend lines "${indent}set_wire_rc${prefix} -$kind$options"
   }
   return [join $lines "\n"]
 }
@@ -485,12 +497,15 @@ set new_figures [measure "new values, placement estimate"]
 read_spef -corner slow [dict get $spef_files slow]
 set extracted_figures [measure "sign-off extraction"]
 
+set row_format "%-12s %-32s %-32s %-32s %10.3f %8d"
 lassign $extracted_figures capacitance delay slew
-puts [format "%-12s %-32s %-32s %-32s %10s %8s" "Estimate" "Wire capacitance" "Wire delay (over 1 ps)" "Slew at loads" "WNS (ns)" "Slew"]
+puts [format "%-12s %-32s %-32s %-32s %10s %8s" \
+  "Estimate" "Wire capacitance" "Wire delay (over 1 ps)" "Slew at loads" "WNS (ns)" "Slew"]
 foreach label {platform new} {
-  lassign [set ${label}_figures] est_capacitance est_delay est_slew slack violators
-  puts [format "%-12s %-32s %-32s %-32s %10.3f %8d" $label \
-    [ratio_summary $est_capacitance $capacitance 1.0] [ratio_summary $est_delay $delay 0.001] \
-    [ratio_summary $est_slew $slew 0.0] $slack $violators]
+  lassign [set ${label}_figures] estimated_capacitance estimated_delay estimated_slew slack violators
+  puts [format $row_format $label \
+    [ratio_summary $estimated_capacitance $capacitance $capacitance_floor] \
+    [ratio_summary $estimated_delay $delay 0.001] \
+    [ratio_summary $estimated_slew $slew 0.0] $slack $violators]
 }
-puts [format "%-12s %-32s %-32s %-32s %10.3f %8d" extracted {} {} {} {*}[lrange $extracted_figures 3 4]]
+puts [format $row_format extracted {} {} {} {*}[lrange $extracted_figures 3 4]]
