@@ -7,7 +7,7 @@ proc legalize {} {
   global_route -start_incremental
   set_cell_padding
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::build_dir/congestion_incremental.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/congestion_incremental.rpt
   check_placement -verbose
 }
 
@@ -18,22 +18,29 @@ proc legalize {} {
 # router clears, and the congestion report lists them.
 # Clock nets stay on met3 and met4. On met1 and met2, with five times the resistance, the
 # extracted core_clk insertion rose from 5.2 ns estimated to 7.1 ns (run f1).
+# Met3 keeps 10%: with 20% run g1 overflowed on 110 edges, 95 of them met3 tracks west of the
+# link macro, and with 10% the same database overflowed on 62 and used 5.98 m of wire
+# against 6.33.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
 
 # REPAIR AT GLOBAL ROUTE
 # Port budgets count from the mean clock arrival, so the SDC is read again for the built tree.
+# The repairs time the wires on the block's placement estimates, which read 0.23 ns
+# pessimistic on run e6 where the global-route estimates read 0.79 ns (run r1). With the
+# global routes as parasitics every repeater also rerouted the congested design: run g1's
+# repair_design took 22 minutes for 341 buffers.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design_with_scan_nets
 legalize
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 0.03
 legalize
 
@@ -43,10 +50,13 @@ legalize
 
 # Timing again with the diodes as loads: they took the estimate from +0.09 ns after the tree to
 # -0.99 ns, and hold to -0.71 ns (8,677 diodes, run f2).
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 0.03
 legalize
 
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
