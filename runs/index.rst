@@ -258,3 +258,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      -
      - b2_stop_restart.rst
+   * - g1
+     - c53dabb, route stage of 1e151ba and ff9871d
+     - make signoff from a clean checkout, stopped in the route stage
+     - -0.755 (clock stage)
+     -
+     -
+     - 110 (global route)
+     -
+     - 803,782 (shift-mode hold)
+     - g1_first_clean_run.rst
