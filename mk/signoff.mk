@@ -1,4 +1,6 @@
 SIGNOFF_OUT ?= $(BBF_BUILD)/signoff
+# Cores for the command, and its figures written to runs/signoff.csv
+SIGNOFF_FLAGS ?= -j 14 --record
 SIGNOFF_DB = $(BBF_BUILD)/final.odb
 OWN_CHECKS := scan_shift xcheck clock_targets
 
@@ -9,7 +11,7 @@ OWN_CHECKS := scan_shift xcheck clock_targets
 # build. A miss of an own script passes only while signoff/pending lists it.
 signoff: $(BBF_BUILD)/final.gds $(SIGNOFF_DB)
 	status=0; \
-	signoff run signoff/bbf.toml -D build=$(BBF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bbf.toml $(SIGNOFF_FLAGS) -D build=$(BBF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check; then \
 	    echo "$$check passed"; \
