@@ -3,8 +3,15 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage shift_hold
 
 # LEGALIZATION
-proc legalize {} {
+# A repair runs inside the incremental global route, so that the router hears of every net it
+# makes. Made outside it on placement estimates, a new net crashed the router's callback in
+# the detailed placement that followed (run g1).
+proc legalize {{repair {}}} {
   global_route -start_incremental
+  if {$repair ne ""} {
+    estimate_parasitics -placement
+    uplevel #0 $repair
+  }
   set_cell_padding
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/congestion_incremental.rpt
@@ -36,13 +43,8 @@ global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 # repair_design took 22 minutes for 341 buffers.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-estimate_parasitics -placement
-repair_design_with_scan_nets
-legalize
-
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.03
-legalize
+legalize repair_design_with_scan_nets
+legalize {repair_timing -setup -hold -hold_margin 0.03}
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30
@@ -50,10 +52,9 @@ legalize
 
 # Timing again with the diodes as loads: they took the estimate from +0.09 ns after the tree to
 # -0.99 ns, and hold to -0.71 ns (8,677 diodes, run f2).
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.03
-legalize
+legalize {repair_timing -setup -hold -hold_margin 0.03}
 
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
