@@ -78,4 +78,34 @@ and not a crowded placement. The global route of the same database with other re
 Commit ff9871d takes the second row, lets the incremental global routes of legalization
 finish congested as the first global route may, and runs the repairs of the route stage on
 the placement estimates, which run r1 found closest to the extraction and which do not
-reroute the design for each repeater.
+reroute the design for each repeater. Made outside the incremental global route, the
+repair's new nets then crashed the router's callback in the detailed placement that
+followed (signal 11 in ``GlobalRouter::addDirtyNet``); commit 50e82e5 runs each repair inside
+it.
+
+Route stage of commit 50e82e5
+-----------------------------
+
+From the run's own ``shift_hold.odb``, 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - global route
+     - 62 overflowing edges, 5.98 m of wire, 815 s
+   * - repair_design on placement estimates
+     - 5 slew and 9 capacitance misses, 12 buffers, 3 cells resized
+   * - repair_timing
+     - setup from -0.864 to +0.073 ns, 17 cells sized up, 2 buffers
+   * - antennas at global route
+     - 7,726 diodes over five iterations (4,797, 1,644, 761, 330, 194), 5 nets left with
+       ``GRT-0243``; run f4 put in 10,011
+   * - stage to the saved ``groute.odb``
+     - 1,269 s; WNS +0.05 ns, hold +0.05 ns, TNS 0 on placement estimates; utilization
+       47.13%
+
+The global-route estimate of the same ``groute.odb`` read WNS -8.60 ns, hold -0.89 ns and TNS
+-356.7 ns. The stage only reports it now; which nets carry that delay was not traced, and
+the extraction after detailed routing is the figure that counts.
