@@ -17,14 +17,19 @@ to GDS, flow of commit b593ae9, 12 threads) after six ECO rounds (`flow/bbf/eco.
 filled and streamed by the flow of commit e614b87, and signed off by `signoff run
 signoff/bbf.toml -j 14 --record`. `runs/e_eco_rounds.rst` records the rounds,
 `runs/f4_third_full_run.rst` the run below them, and `runs/index.rst` lists every run. The
-sign-off command's run on e6 gave **SIGNOFF PASS** (29 checks passed, none open). The
-project's own clock measurement still misses insertion and skew on core_clk and scan_clk,
-which stands in `signoff/pending` with its figures. `make gds` from a clean checkout runs
-the flow of the latest commit, which has not been run from RTL in one piece: its stages up to
-routing are those of run f4 but for the clock stage's removal of dummy loads (commit bb87798,
-tried on the clock stage only), and its six ECO rounds would all run with the script of the
-latest commit. The RTL is frozen at commit 1b09e89. Power and IR drop rest on the
-typical-only SRAM views and are estimates, as are the paths that touch an SRAM.
+sign-off command's run on e6 gave **SIGNOFF PASS** (29 checks passed, none open), but e6 is not
+the output of one `make signoff` from a clean checkout, so **the block is not signed off**.
+The project's own clock measurement also misses insertion and skew on core_clk and scan_clk
+after four attempts (run c4), which stands in `signoff/pending` with its figures and cause.
+
+The flow of the latest commit differs from e6's: wire estimates fitted to the sign-off
+extraction (run r1), repeaters on nets over 600 um at placement, no port buffers on the clocks
+and the clock pins at 0.655 of the die width (run c4), a route stage that repairs on those
+estimates with a 10% met3 reserve (run g1), and two ECO rounds in place of six. Its first run
+from a clean checkout (g1) was stopped in the route stage, and the route stage then ran again
+with the fixes it called for; see `runs/g1_first_clean_run.rst` for how far it got. No run of
+this flow has been signed off. The RTL is frozen at commit 1b09e89. Power and IR drop rest on
+the typical-only SRAM views and are estimates, as are the paths that touch an SRAM.
 
 ## Targets and results
 
@@ -83,13 +88,16 @@ Closed:
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - Clock skew and insertion of dec_clk, moda_clk and modb_clk.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (the clock target stands in `signoff/pending` with its figure and cause):
 
+- The block is not signed off: `make signoff` has not run from a clean checkout to the end
+  with the flow of the latest commit (run g1 above).
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
-  against 0.6 and 0.5 ns; this target has missed in every run (t1, c2, f1, c3, f4, e2, e3,
-  e5, e6) and stays listed with its cause.
-- `make gds` from a clean checkout has not been run in one piece with the flow of the latest
-  commit (see above).
+  against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
+  0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
+  e3, e5, e6, c4, g1); the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
+- CI takes about 32 minutes at 4 threads (run of commit 7fc2ece under load) against an aim of
+  20; most of it is the timing-driven global placement.
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
