@@ -109,3 +109,18 @@ From the run's own ``shift_hold.odb``, 12 threads:
 The global-route estimate of the same ``groute.odb`` read WNS -8.60 ns, hold -0.89 ns and TNS
 -356.7 ns. The stage only reports it now; which nets carry that delay was not traced, and
 the extraction after detailed routing is the figure that counts.
+
+Detailed route and antennas
+---------------------------
+
+Detailed routing converged in 15 iterations to 0 markers (55,565, 29,672, 27,537, 6,881,
+2,003, 757, 319, 174, 143, 81, 20, 9, 5, 5, 0), about 45 minutes at 12 threads. The check
+after it found 130 nets over the antenna ratio (f4: 112). The first antenna round put in
+diodes in four iterations (74, 52, 22, 22), and its detailed route then stopped with
+``DRT-0352 Input route guides are congested``, so no ``route.odb`` was written. This is the
+failure that the first ECO trial on f4 met in its antenna round (``runs/f4_third_full_run.rst``):
+the antenna repair's incremental global route keeps the stage's reserves and leaves
+congested guides, which the detailed router refuses. The ECO cured it by setting no reserves
+before its incremental routes; the route stage's antenna rounds need the same, which has not
+been tried. Nothing after the route stage ran: no extraction, ECO, fill or sign-off of this
+flow.

@@ -91,7 +91,8 @@ Closed:
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
 - The block is not signed off: `make signoff` has not run from a clean checkout to the end
-  with the flow of the latest commit (run g1 above).
+  with the flow of the latest commit. Run g1's route stage routed to 0 markers, then its first
+  antenna round after detailed routing stopped on congested guides (DRT-0352).
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
