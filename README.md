@@ -97,8 +97,9 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
   e3, e5, e6, c4, g1); the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
-- CI takes about 32 minutes at 4 threads (run of commit 7fc2ece under load) against an aim of
-  20; most of it is the timing-driven global placement.
+- CI time: the CI run of commit f0d4d08 (15 threads) passed in 1,222 s, about the aim of 20
+  minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
+  most of it the timing-driven global placement.
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
