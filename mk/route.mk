@@ -20,8 +20,12 @@ $(BBF_BUILD)/shift_hold.odb: $(BBF_BUILD)/clock.odb constraints/bbf_scan.sdc flo
 	BBF_SDC=constraints/bbf_scan.sdc $(OPENROAD) flow/bbf/shift_hold.tcl > $(BBF_BUILD)/shift_hold.log 2>&1 || { tail -n 30 $(BBF_BUILD)/shift_hold.log; exit 1; }
 
 # ROUTING
-$(BBF_BUILD)/route.odb: $(BBF_BUILD)/shift_hold.odb $(BBF_SDC) flow/bbf/route.tcl $(FLOW_LIBRARY)
+# Global route with its repairs and diodes, then the detailed route in a session of its own
+$(BBF_BUILD)/groute.odb: $(BBF_BUILD)/shift_hold.odb $(BBF_SDC) flow/bbf/route.tcl $(FLOW_LIBRARY)
 	$(OPENROAD) flow/bbf/route.tcl > $(BBF_BUILD)/route.log 2>&1 || { tail -n 30 $(BBF_BUILD)/route.log; exit 1; }
+
+$(BBF_BUILD)/route.odb: $(BBF_BUILD)/groute.odb flow/bbf/droute.tcl $(FLOW_LIBRARY)
+	$(OPENROAD) flow/bbf/droute.tcl > $(BBF_BUILD)/droute.log 2>&1 || { tail -n 30 $(BBF_BUILD)/droute.log; exit 1; }
 
 # PARASITICS OF THE ROUTED DESIGN AND OF EACH ECO ROUND
 $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LIBRARY)

@@ -63,35 +63,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 save_stage groute
-
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-
-# ANTENNAS AFTER DETAILED ROUTING
-# The repair at global route left 101 nets over the ratio once routed (run f1), mostly side
-# area on met3. Diodes now go onto the routed nets and the router patches them, in up to three
-# rounds.
-# The diode repair reroutes the changed nets with an incremental global route over the routed
-# wires. With the reserves above kept, that route finished congested and the detailed router
-# refused its guides (DRT-0352, run g1, and the ECO trial on run f4); the ECO's rounds without
-# reserves finished clean, so the rounds here drop them too.
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
-set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
-for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-  puts "antenna round $round: $antenna_nets nets"
-  # One iteration a round: on a detailed route the repair warns against more (GRT-0121).
-  repair_antennas -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-  set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
-}
-set drc_report [open $build_dir/route_drc.rpt]
-set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
-close $drc_report
-
-save_stage route
-set report [open $build_dir/route.rpt a]
-puts $report "drc_markers $drc_markers"
-puts $report "antenna_nets $antenna_nets"
-close $report
