@@ -8,7 +8,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/,bbf.gds bbf.lef bbf_slow.lib bbf_fast.lib bbf.
   bbf_func.sdc bbf_scan.sdc $(foreach corner,$(VIEW_CORNERS),bbf_$(corner).spef))
 VIEWS_SESSION = BBF_SPEF_DIR=$(VIEWS_SPEF_DIR) $(OPENROAD) flow/bbf/views.tcl
 
-.PHONY: views views-check views-check-selftest pin-order
+.PHONY: views views-check views-check-selftest pin-order layout-png
 
 # HAND-OFF VIEWS
 # Every view comes from the final database as it stands and from the sign-off command's
@@ -96,3 +96,11 @@ endef
 views-check-selftest: $(VIEWS)
 	$(call views_expect_failure,slow_ingress,bbf_slow.lib,$(BREAK_INGRESS))
 	$(call views_expect_failure,no_supply,bbf.lef,$(BREAK_SUPPLY))
+
+# LAYOUT PICTURE
+# A small picture of the final GDS for the run records, drawn by a Python with the klayout
+# module
+PYTHON_EXE ?= python3
+LAYOUT_PNG ?= $(BBF_BUILD)/final.png
+layout-png:
+	$(PYTHON_EXE) scripts/layout_png.py $(BBF_BUILD)/final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $(LAYOUT_PNG) 900
