@@ -268,3 +268,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      - 803,782 (shift-mode hold)
      - g1_first_clean_run.rst
+   * - g2
+     - 4870258, detailed route of 8c4bc9a
+     - make signoff from a clean checkout, stopped in the first ECO round
+     - -7.73 (extracted, before the ECO)
+     - -315.93
+     - -0.25
+     -
+     - about 14,025 (ECO detailed route, not converged)
+     -
+     - g2_second_clean_run.rst

@@ -92,7 +92,11 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
 
 - The block is not signed off: `make signoff` has not run from a clean checkout to the end
   with the flow of the latest commit. Run g1's route stage routed to 0 markers, then its first
-  antenna round after detailed routing stopped on congested guides (DRT-0352).
+  antenna round after detailed routing stopped on congested guides (DRT-0352). Run g2 went on
+  past that with the detailed route in a stage of its own: its extraction read WNS -7.73 ns
+  (the global-route estimate had read -8.60 ns where the placement estimate that the route
+  stage repairs on read +0.05 ns), and the first ECO round's detailed route stopped
+  converging at about 14,025 markers (`runs/g2_second_clean_run.rst`).
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
