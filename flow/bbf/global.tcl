@@ -24,8 +24,15 @@ save_stage grid
 # GLOBAL PLACEMENT
 # Each timing-driven pass runs a full repair_design, which takes minutes at this size, so the
 # nets are weighted once, at 30% overflow.
+# The placement is also routability-driven: cells are inflated where the estimated routing
+# demand exceeds the tracks. Without it the logic above bank 2 and under the link macro, where
+# both macros' pin edges face one 185 um channel, left the global route 62 overflowing edges
+# after 50 rip-up iterations, and those iterations sent 162 nets on detours of up to 5.5 mm
+# around the macros. The global-route estimate read -8.60 ns against +0.05 on placement
+# estimates, and the extraction -7.73 ns (run g2). With it, trial t1 routed with no overflow
+# and 4 detoured nets, and the estimate read -1.67 ns (run t1).
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
+global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {30} \
   -density $place_density -pad_left 1 -pad_right 1
 
 # The partial blockages over the channels steer the global placer only. The detailed placer
