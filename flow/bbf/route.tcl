@@ -6,10 +6,10 @@ load_stage shift_hold
 # A repair runs inside the incremental global route, so that the router hears of every net it
 # makes. Made outside it on placement estimates, a new net crashed the router's callback in
 # the detailed placement that followed (run g1).
-proc legalize {{repair {}}} {
+proc legalize {{repair {}} {parasitics -placement}} {
   global_route -start_incremental
   if {$repair ne ""} {
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     uplevel #0 $repair
   }
   set_cell_padding
@@ -53,6 +53,17 @@ legalize
 # Timing again with the diodes as loads: they took the estimate from +0.09 ns after the tree to
 # -0.99 ns, and hold to -0.71 ns (8,677 diodes, run f2).
 legalize {repair_timing -setup -hold -hold_margin 0.03}
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The placement estimates do not see a wire that the global route takes round a macro or lays
+# on met1 and met2, so the last repair times the routes themselves. With the congestion gone
+# it is quick: on trial t1's groute.odb it took the estimate from -2.21 ns (TNS -19.67) to
+# -0.65 ns (TNS -1.28) and hold from -0.09 to +0.03 ns, with 46 buffers and 35 cells resized
+# for slew and capacitance in 38 s, and 57 cells sized up and 137 hold buffers in 130 s.
+legalize {
+  repair_design_with_scan_nets
+  repair_timing -setup -hold -hold_margin 0.03
+} -global_routing
 
 estimate_parasitics -placement
 report_worst_slack -max
