@@ -1303,6 +1303,16 @@ much on the median net and 35% too much at the 90th percentile, and the
 placement estimate is pessimistic on long chains of short nets. The run
 record of r1 compares the estimates with the extraction.
 
+A Steiner tree runs straight through the macros, and no per-micron value can
+stand for a route that goes round them. Nets whose pins lie on both sides of a
+bank row, and nets in the channel between bank 2 and the link macro, are
+routed through the bank gaps or round the macros, and in a congested global
+route the router's rip-up iterations sent 162 such nets on detours of up to
+5.5 mm (run g3). The flow answers this twice: the global placement is
+routability-driven, which keeps the routing demand under the tracks so that
+the global route needs no rip-up, and the route stage ends with a repair timed
+on the global routes themselves, which sees the detours that remain.
+
 
 Model checking
 --------------

@@ -278,3 +278,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - about 14,025 (ECO detailed route, not converged)
      -
      - g2_second_clean_run.rst
+   * - g3
+     - 8c4bc9a (rebuild to global route); trial t2 of b4e7afd with a routability-driven global placement
+     - global route: the nets behind g2's -7.73 ns, and the fix
+     - -8.60 (g3) and -1.67, then -0.19 with the repair on global routes (t2, global-route estimates)
+     - -356.72 and -16.96, then -0.21
+     - -0.89 and -0.11, then +0.03
+     - 62 (g3), 0 (t2)
+     -
+     -
+     - g3_route_detours.rst
