@@ -101,3 +101,7 @@ TNS -1.28 ns, hold +0.03 ns on the global routes; +0.04 ns on placement estimate
 repair of this kind took 22 minutes for 341 buffers because each repeater rerouted a
 congested design; without the congestion it takes minutes. Commit ae64b43 ends the route
 stage with it.
+
+The route stage of commit ae64b43 then ran on trial t2's shift-mode hold database at 3
+threads in 777 s, and ended at WNS +0.12 ns on placement estimates and -0.19 ns (TNS
+-0.21 ns, hold +0.03 ns) on the global routes.
