@@ -23,12 +23,15 @@ The project's own clock measurement also misses insertion and skew on core_clk a
 after four attempts (run c4), which stands in `signoff/pending` with its figures and cause.
 
 The flow of the latest commit differs from e6's: wire estimates fitted to the sign-off
-extraction (run r1), repeaters on nets over 600 um at placement, no port buffers on the clocks
-and the clock pins at 0.655 of the die width (run c4), a route stage that repairs on those
-estimates with a 10% met3 reserve (run g1), and two ECO rounds in place of six. Its first run
-from a clean checkout (g1) was stopped in the route stage, and the route stage then ran again
-with the fixes it called for; see `runs/g1_first_clean_run.rst` for how far it got. No run of
-this flow has been signed off. The RTL is frozen at commit 1b09e89. Power and IR drop rest on
+extraction (run r1), a routability-driven global placement (run g3), repeaters on nets over
+600 um at placement, no port buffers on the clocks and the clock pins at 0.655 of the die
+width (run c4), a route stage that repairs on those estimates with a 10% met3 reserve (run g1)
+and ends with a repair on the global routes themselves (run g3), a detailed route in a stage of
+its own, and two ECO rounds in place of six. Runs g1 and g2 of the flow before the
+routability-driven placement stopped in the route stage and in the first ECO round
+(`runs/g1_first_clean_run.rst`, `runs/g2_second_clean_run.rst`); run g3 traced g2's -7.73 ns
+to nets that the congested global route sent round the macros (`runs/g3_route_detours.rst`).
+No run of this flow has been signed off. The RTL is frozen at commit 1b09e89. Power and IR drop rest on
 the typical-only SRAM views and are estimates, as are the paths that touch an SRAM.
 
 ## Targets and results
@@ -96,7 +99,10 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   past that with the detailed route in a stage of its own: its extraction read WNS -7.73 ns
   (the global-route estimate had read -8.60 ns where the placement estimate that the route
   stage repairs on read +0.05 ns), and the first ECO round's detailed route stopped
-  converging at about 14,025 markers (`runs/g2_second_clean_run.rst`).
+  converging at about 14,025 markers (`runs/g2_second_clean_run.rst`). Run g3 found the cause
+  in the global route (162 nets on detours of up to 5.5 mm round bank 2 and the link macro);
+  with the routability-driven placement and the repair on global routes, the route stage ends
+  at -0.19 ns on the global routes (trial t2), and no run of that flow has reached sign-off yet.
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
