@@ -288,3 +288,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      -
      - g3_route_detours.rst
+   * - h1
+     - ae64b43
+     - make signoff from a clean checkout, stopped after the first ECO round
+     - -0.18 (extracted, before the ECO)
+     - -0.33
+     - +0.03
+     - 0
+     - 4,063 (first ECO round, not converged)
+     - 848,994 (after the first ECO round)
+     - h1_third_clean_run.rst

@@ -1,0 +1,82 @@
+h1: make signoff from a clean checkout, stopped after the first ECO round
+=========================================================================
+
+``make signoff`` in an empty build folder of a clean clone of commit ae64b43 (routability-driven
+global placement, route stage ending with a repair on global routes), 12 threads, started at
+the session's 2 h 14 min. The run was stopped when its first ECO round had ended with 4,063
+router markers that its detailed route did not reduce over 60 iterations, since a second
+round from there could not lead to a routed design.
+
+Stage times and figures
+-----------------------
+
+Times are from each stage's report. Figures are at ss in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - synthesis, floorplan
+     - about 60
+     -
+   * - global placement
+     - 1,010
+     - WNS -0.748 ns, utilization 45.86%
+   * - placement
+     - 86
+     - WNS -3.00 ns, TNS -16.36 ns
+   * - clock trees
+     - 479
+     - WNS -0.696 ns
+   * - shift-mode hold
+     - 50
+     -
+   * - route stage to ``groute.odb``
+     - 517
+     - no overflow, 5.95 m; 5,651 diodes and 864 layer jumpers; WNS +0.12 ns on placement
+       estimates, -0.19 ns (TNS -0.21 ns, hold +0.03 ns) on the global routes
+   * - detailed route (``droute.tcl``)
+     - 2,171
+     - 0 markers after 15 iterations (55,078, 29,146, 26,415, ..., 100, 34, 28, 19, 0); 143
+       nets over the antenna ratio
+   * - extraction, shift-mode hold ECO
+     - about 70, 85
+     - on the extraction: WNS -0.18 ns, TNS -0.33 ns, hold +0.03 ns, 76 pins over the slew
+       limit (g2: -7.73 ns, -315.93 ns, -0.25 ns, 2,170 pins); 102 cells changed for shift
+       hold
+   * - first ECO round, functional session
+     - 3,187
+     - 47 nets split, 10 drivers sized up, 25 buffers and 45 resized for slew and
+       capacitance, 11 sized up, 4 buffers and 3 pin swaps for setup, 7 SRAM clock pins
+       given drivers of their own; 150 cells changed, 282 wires routed again; WNS +0.112 ns
+       on its estimates; three antenna rounds (147, 23, 6 nets) and three antenna buffers,
+       0 antenna nets left; **4,063 router markers**
+
+The routability-driven placement and the repair on global routes did what run g3 expected:
+the extraction before any ECO read -0.18 ns where g2's read -7.73 ns.
+
+The ECO's detailed route
+------------------------
+
+The first ECO round's detailed route reported 4,063 markers by 10% of its first iteration,
+rose to 7,465 and came back to exactly 4,063 by its 6th iteration, where it stayed for the
+rest (each iteration about 4 s); its antenna rounds ended the same way. The markers are 3,664
+shorts and 398 spacing violations on met1 to met4 over the whole die, between 1,404 nets.
+Compared with ``route.odb``, 3,186 nets had other wires after the round, and about 800 of
+the 1,404 nets in markers had kept their wires.
+
+Sessions on ``route.odb`` that were stopped part way through a first detailed-route iteration:
+
+- the database as written, with the routing layers set as in the ECO: 0 markers up to 70% of
+  the iteration, then ``DRT-1231`` (no access point) on ``head_word_flat[95]_reg/RESET_B``,
+  the pin on which the ECO's own detailed route also stopped at its first attempt;
+- the same after an incremental global route with no changes and no reserves: the same.
+
+The detailed-route stage of commit 8c4bc9a (``droute.tcl``) runs in its own session and did
+not set the routing layers, and its log has no ``DRT-1231``; the route stage of run f4, whose
+ECO trial converged, set them in the session that routed. So the pin access of the routed
+database differs from the one that every later session computes, which is the likely cause
+of markers that the ECO's router cannot clear. Commit f2a9869 sets the layers in ``droute.tcl``;
+trial t3 repeats the detailed route and the first ECO round from h1's ``groute.odb`` with it.
