@@ -29,8 +29,8 @@ save_stage grid
 # both macros' pin edges face one 185 um channel, left the global route 62 overflowing edges
 # after 50 rip-up iterations, and those iterations sent 162 nets on detours of up to 5.5 mm
 # around the macros. The global-route estimate read -8.60 ns against +0.05 on placement
-# estimates, and the extraction -7.73 ns (run g2). With it, trial t1 routed with no overflow
-# and 4 detoured nets, and the estimate read -1.67 ns (run t1).
+# estimates, and the extraction -7.73 ns (run g2). With it, trial t2 routed with no overflow
+# and 4 detoured nets, and the estimate read -1.67 ns (run g3).
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {30} \
   -density $place_density -pad_left 1 -pad_right 1

@@ -102,7 +102,12 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   converging at about 14,025 markers (`runs/g2_second_clean_run.rst`). Run g3 found the cause
   in the global route (162 nets on detours of up to 5.5 mm round bank 2 and the link macro);
   with the routability-driven placement and the repair on global routes, the route stage ends
-  at -0.19 ns on the global routes (trial t2), and no run of that flow has reached sign-off yet.
+  at -0.19 ns on the global routes (trial t2). Run h1, `make signoff` from a clean checkout of
+  that flow (commit ae64b43), read -0.18 ns on its extraction before any ECO, but its first ECO
+  round's detailed route stayed at 4,063 markers and the run was stopped there
+  (`runs/h1_third_clean_run.rst`). The likely cause is the detailed-route stage's session, which
+  did not set the routing layers and so computed other pin access than the ECO's; commit
+  f2a9869 sets them, and no run of it has reached the ECO yet.
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
