@@ -57,9 +57,10 @@ legalize {repair_timing -setup -hold -hold_margin 0.03}
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The placement estimates do not see a wire that the global route takes round a macro or lays
 # on met1 and met2, so the last repair times the routes themselves. With the congestion gone
-# it is quick: on trial t2's groute.odb (run g3) it took the estimate from -2.21 ns (TNS -19.67) to
-# -0.65 ns (TNS -1.28) and hold from -0.09 to +0.03 ns, with 46 buffers and 35 cells resized
-# for slew and capacitance in 38 s, and 57 cells sized up and 137 hold buffers in 130 s.
+# it is quick: on trial t2's groute.odb (run g3) it took the estimate from -2.21 ns (TNS
+# -19.67 ns) to -0.65 ns (TNS -1.28 ns) and hold from -0.09 to +0.03 ns, with 46 buffers and
+# 35 cells resized for slew and capacitance in 38 s, and 57 cells sized up and 137 hold
+# buffers in 130 s.
 legalize {
   repair_design_with_scan_nets
   repair_timing -setup -hold -hold_margin 0.03
