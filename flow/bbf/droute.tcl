@@ -5,10 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage groute
 
 # DETAILED ROUTE
-# The layers are set as in the route stage and the ECO, since the router's pin access follows
-# them: without them, in runs g2 and h1, the ECO sessions found a pin with no access point
-# (DRT-1231) that this stage had reached, and their detailed routes stopped converging.
-set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS AFTER DETAILED ROUTING
