@@ -75,8 +75,19 @@ Sessions on ``route.odb`` that were stopped part way through a first detailed-ro
 - the same after an incremental global route with no changes and no reserves: the same.
 
 The detailed-route stage of commit 8c4bc9a (``droute.tcl``) runs in its own session and did
-not set the routing layers, and its log has no ``DRT-1231``; the route stage of run f4, whose
-ECO trial converged, set them in the session that routed. So the pin access of the routed
-database differs from the one that every later session computes, which is the likely cause
-of markers that the ECO's router cannot clear. Commit f2a9869 sets the layers in ``droute.tcl``;
-trial t3 repeats the detailed route and the first ECO round from h1's ``groute.odb`` with it.
+not set the routing layers, and its log has no ``DRT-1231``, while the route stage of run f4,
+whose ECO trial converged, set them in the session that routed. Commit f2a9869 set them in
+``droute.tcl``, and trial t3 ran that stage again from h1's ``groute.odb``: its log matched
+h1's line for line through the third iteration (55,078, 29,146 and 26,415 markers), so the
+layers do not change the detailed router's work, and the change was reverted. The ``DRT-1231``
+comes from any detailed route started on the routed database, and the ECO already routes that
+cell's nets again when it meets one.
+
+Why the ECO's detailed route cannot clear its markers is open. What is known: they stand from
+the first tenth of its first iteration, they lie over the whole die and not only beside the
+150 changed cells, and the same script converged on run f4's routed database in its trial of
+that run (``runs/f4_third_full_run.rst``). Differences from f4 that have not been tested one
+by one: the detailed route in a session of its own, the layer jumpers that this tool version's
+antenna repair at global route inserts (864 in h1; f4's logs are not kept), and the ECO's
+incremental global route with no reserves over a routed design whose global route had 30% on
+met1 and met2.
