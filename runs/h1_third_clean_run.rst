@@ -91,3 +91,17 @@ by one: the detailed route in a session of its own, the layer jumpers that this 
 antenna repair at global route inserts (864 in h1; f4's logs are not kept), and the ECO's
 incremental global route with no reserves over a routed design whose global route had 30% on
 met1 and met2.
+
+Two more sessions narrow it, each stopped part way through a first detailed-route iteration:
+
+- on ``eco_scan.odb`` (the 102 shift-hold cells placed, no wire removed): 0 markers at 10% and
+  20%, 83 from 30%, as the new cells' nets were routed;
+- on ``route.odb`` with an incremental global route and no reserves round the removal of the
+  wires of 322 signal nets, as the ECO does: 0 markers at 10% and 20%, then 235 and 433 as they
+  were routed again.
+
+So neither the shift-mode round, nor the incremental global route, nor the removal of wires
+puts markers into the design before the router starts; the ECO's functional session does so
+between its repairs and its detailed route (repairs and splits, the SRAM clock drivers, the
+legalization with the other cells locked, the incremental route of the changed nets and
+``global_connect``). Bisecting that session is the next step.

@@ -114,7 +114,10 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   e3, e5, e6, c4, g1); the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
 - CI time: the CI run of commit f0d4d08 (15 threads) passed in 1,222 s, about the aim of 20
   minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
-  most of it the timing-driven global placement.
+  most of it the timing-driven global placement. The routability-driven placement adds to it:
+  a dry run of `.ci/run` for commit 7199f70 with an empty environment at 3 threads, beside
+  other runs for part of the time, passed in about 36 minutes, 1,193 s of it global placement
+  (the flow's own stage took 1,010 s at 12 threads against 915 s before).
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
