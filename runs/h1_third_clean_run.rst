@@ -54,6 +54,12 @@ Times are from each stage's report. Figures are at ss in the functional mode.
        on its estimates; three antenna rounds (147, 23, 6 nets) and three antenna buffers,
        0 antenna nets left; **4,063 router markers**
 
+.. image:: h1_place.png
+
+The placement of h1 (``place.png`` of the placement stage, reduced to 900 pixels and 32
+colours with ImageMagick): against run g3's, the north band's logic spreads to the die's
+north edge round the link macro instead of packing the channel under it.
+
 The routability-driven placement and the repair on global routes did what run g3 expected:
 the extraction before any ECO read -0.18 ns where g2's read -7.73 ns.
 
