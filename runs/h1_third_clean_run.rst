@@ -89,14 +89,10 @@ layers do not change the detailed router's work, and the change was reverted. Th
 comes from any detailed route started on the routed database, and the ECO already routes that
 cell's nets again when it meets one.
 
-Why the ECO's detailed route cannot clear its markers is open. What is known: they stand from
-the first tenth of its first iteration, they lie over the whole die and not only beside the
-150 changed cells, and the same script converged on run f4's routed database in its trial of
-that run (``runs/f4_third_full_run.rst``). Differences from f4 that have not been tested one
-by one: the detailed route in a session of its own, the layer jumpers that this tool version's
-antenna repair at global route inserts (864 in h1; f4's logs are not kept), and the ECO's
-incremental global route with no reserves over a routed design whose global route had 30% on
-met1 and met2.
+What was known before the sessions below: the markers stand from the first tenth of the
+last attempt's first iteration, they lie over the whole die and not only beside the 150
+changed cells, and the same script converged on run f4's routed database in its trial of that
+run (``runs/f4_third_full_run.rst``).
 
 Two more sessions narrow it, each stopped part way through a first detailed-route iteration:
 
@@ -110,4 +106,15 @@ So neither the shift-mode round, nor the incremental global route, nor the remov
 puts markers into the design before the router starts; the ECO's functional session does so
 between its repairs and its detailed route (repairs and splits, the SRAM clock drivers, the
 legalization with the other cells locked, the incremental route of the changed nets and
-``global_connect``). Bisecting that session is the next step.
+``global_connect``).
+
+Two copies of that session from h1's ``eco_scan.odb``, one without ``global_connect`` and one
+without the SRAM clock drivers, both began their detailed route at 0 markers (1,084 and 1,021
+at 30%, as the changed nets were routed) and both stopped with ``DRT-1231`` on
+``head_word_flat[95]_reg/RESET_B`` at about 70% of the first iteration. h1's own log shows the
+same: its first attempt had 1,727 markers when it stopped there. The script then removes that
+cell's wires and starts the router again, and the second attempt began at 1,727, reached
+4,063 and stopped on ``head_page_flat[38]_reg/RESET_B``; the third began at 4,063 and never
+left it. So the markers are the wires of stopped attempts, which each retry inherits and
+cannot clear, and not the ECO's changes. That pin stop also comes on the routed database with
+no change at all (above), so every ECO round of this flow meets it.

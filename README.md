@@ -105,9 +105,10 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   at -0.19 ns on the global routes (trial t2). Run h1, `make signoff` from a clean checkout of
   that flow (commit ae64b43), read -0.18 ns on its extraction before any ECO, but its first ECO
   round's detailed route stayed at 4,063 markers and the run was stopped there
-  (`runs/h1_third_clean_run.rst`). Its cause is not found: the markers stand from the first
-  tenth of the router's first iteration over the whole die, and setting the routing layers in
-  the detailed-route stage did not change its work (trial t3).
+  (`runs/h1_third_clean_run.rst`). The markers are the wires of stopped attempts: the router
+  stops on a pin without an access point (DRT-1231) part way through its first iteration, and
+  each retry of the ECO's script inherited the wires of the one before (1,727, then 4,063
+  markers).
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
