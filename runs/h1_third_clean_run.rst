@@ -118,3 +118,11 @@ cell's wires and starts the router again, and the second attempt began at 1,727,
 left it. So the markers are the wires of stopped attempts, which each retry inherits and
 cannot clear, and not the ECO's changes. That pin stop also comes on the routed database with
 no change at all (above), so every ECO round of this flow meets it.
+
+A trial of ``eco.tcl`` that removed, before each retry, the wires of every net that had none
+when the stopped attempt began found no such wire (0 removed), and its second attempt began
+at 1,727 markers as h1's did. So the stopped attempt's routes stay in the detailed router's
+own state within the session, not in the database, and a retry in the same session inherits
+them. The next step is to start each retry in a session of its own, or to give the pins
+without access points their new routes before the first attempt; neither has been run, and
+``eco.tcl`` is unchanged.
