@@ -33,15 +33,17 @@ $(BBF_BUILD)/route_%.spef: $(BBF_BUILD)/route.odb flow/bbf/extract.tcl $(FLOW_LI
 
 # ECO
 # Two rounds, each with shift-mode hold first and then the functional repairs, which route both
-# sessions' changes. The second round starts from the extraction of the first.
-ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl $(FLOW_LIBRARY)
+# sessions' changes; a detailed route that stops on a pin without an access point goes on in a
+# session of its own (flow/bbf/eco_sessions.sh). The second round starts from the extraction
+# of the first.
+ECO_INPUTS = constraints/bbf_scan.sdc $(BBF_SDC) flow/bbf/eco.tcl flow/bbf/eco_route.tcl flow/bbf/eco_sessions.sh $(FLOW_LIBRARY)
 
 define eco_round
 $(BBF_BUILD)/$(1)_scan.odb: $(BBF_BUILD)/$(2).odb $(BBF_BUILD)/$(2)_slow.spef $(BBF_BUILD)/$(2)_fast.spef $(ECO_INPUTS)
 	BBF_ECO_MODE=scan BBF_ECO_FROM=$(2) BBF_ECO_NAME=$(1) $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/$(1)_scan.log 2>&1 || { tail -n 30 $(BBF_BUILD)/$(1)_scan.log; exit 1; }
 
 $(BBF_BUILD)/$(1).odb: $(BBF_BUILD)/$(1)_scan.odb
-	BBF_ECO_MODE=func BBF_ECO_FROM=$(2) BBF_ECO_NAME=$(1) $(OPENROAD) flow/bbf/eco.tcl > $(BBF_BUILD)/$(1).log 2>&1 || { tail -n 30 $(BBF_BUILD)/$(1).log; exit 1; }
+	BBF_ECO_FROM=$(2) BBF_ECO_NAME=$(1) flow/bbf/eco_sessions.sh $(BBF_BUILD)/$(1).log $(OPENROAD) || { tail -n 30 $(BBF_BUILD)/$(1).log; exit 1; }
 
 $(BBF_BUILD)/$(1)_%.spef: $(BBF_BUILD)/$(1).odb flow/bbf/extract.tcl $(FLOW_LIBRARY)
 	BBF_EXTRACT_STAGE=$(1) BBF_EXTRACT_CORNER=$$* $(OPENROAD) flow/bbf/extract.tcl > $(BBF_BUILD)/extract_$(1)_$$*.log 2>&1 || { tail -n 30 $(BBF_BUILD)/extract_$(1)_$$*.log; exit 1; }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # The ECO runs twice, one mode a session, because the sign-off SDC is read once a session.
 # Shift mode mends hold on the paths that only shift times, and places its buffers. The
@@ -137,17 +138,6 @@ proc split_macro_clock_pins {} {
 # - a buffer driver below buf_16 is sized up. Splitting such nets in the third round gave
 #   wires longer than the split assumed (place7671/X, 643 fF against 495);
 # - any other driver gives its farther half of loads to a buffer at their centroid.
-proc pin_xy {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    set bterm [sta::sta_to_db_port [get_ports [get_full_name $pin]]]
-    set box [$bterm getBBox]
-  } else {
-    set box [$iterm getBBox]
-  }
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
 # Pins whose slack is under the margin, a share of the limit. The report of violators alone
 # left out a pin 0.37 fF over (the dout1[18] pin of bank 3 after the fifth round on run f4).
 proc violators {check margin} {
@@ -330,45 +320,6 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin 0.03
 }
 
-# LEGALIZATION OF THE NEW CELLS
-# Other cells are locked, so that only new and resized cells move and the routed wires of the
-# rest stay orthogonal.
-proc legalize {movable} {
-  set locked {}
-  set wanted [dict create]
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict exists $movable [$inst getName]]} {
-      dict set wanted [$inst getName] [$inst getLocation]
-    } else {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_cell_padding
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # A repeater moved far from its spot serves its wire less
-  set units [$::block getDbUnitsPerMicron]
-  dict for {name location} $wanted {
-    lassign [[$::block findInst $name] getLocation] x y
-    set moved [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($units)}]
-    if {$moved > 20.0} {
-      puts [format "moved by legalization: %s %.1f um" $name $moved]
-    }
-  }
-
-  # Legality only, since the locked cells keep the spacing that the route stage gave them
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-  check_placement -verbose
-}
-
 set movable [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -401,18 +352,6 @@ set input [open $changed_file]
 set changed [lsort -unique [list {*}$changed {*}$split_leaves {*}[split [string trim [read $input]] \n]]]
 close $input
 
-proc destroy_wires {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 set touched 0
 foreach name $changed {
   set inst [$block findInst $name]
@@ -424,92 +363,6 @@ puts "wires removed for routing again: $touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${eco_stage}_congestion.rpt
 global_connect
 
-# DETAILED ROUTE
-# The router can stop on a pin of an untouched net that has lost its access point
-# (DRT-1231). The nets of that cell are then routed again too.
-proc route_changes {} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build_dir/${::eco_stage}_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || $pins eq ""} {
-      error "detailed route stopped: $message"
-    }
-    foreach {line pin} $pins {
-      set inst_name [file dirname $pin]
-      set inst [$::block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no cell $inst_name for pin $pin"
-      }
-      puts "attempt $attempt: $pin has no access point, [destroy_wires $inst] wires removed"
-    }
-  }
-  error "detailed route stopped on pins without access points $attempt times"
-}
-route_changes
-
-# ANTENNAS
-set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
-for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-  puts "antenna round $round: $antenna_nets nets"
-  # One iteration a round: on a detailed route the repair warns against more (GRT-0121), and the
-  # second round on run f4 put 22 more diodes on the same nets in each of its last three.
-  repair_antennas -iterations 1 -ratio_margin 30
-  route_changes
-  set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
-}
-
-# Pins that the diode rounds leave in violation get a buf_16 beside them, whose gate (1.49 um2,
-# against 0.74 for a buf_8 and 0.16 for a flop's data input) takes the long wire. On the fourth
-# round of run f4 a buf_8 input behind an 855 um net stayed at 494 against 400 on met2 after
-# three rounds of diodes.
-proc antenna_pins {file} {
-  set input [open $file]
-  set pins {}
-  set pin ""
-  foreach line [split [read $input] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
-      lappend pins $pin
-    }
-  }
-  close $input
-  return [lsort -unique $pins]
-}
-if {$antenna_nets > 0} {
-  global_route -start_incremental -allow_congestion
-  set movable [dict create]
-  foreach pin [antenna_pins $build_dir/${eco_stage}_antennas.rpt] {
-    set load [get_pins $pin]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $load -location [pin_xy $load] \
-      -buffer_name antenna_buffer -net_name antenna_net
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]]
-    puts "antenna buffer: [get_full_name $buffer] beside $pin"
-    dict set movable [get_full_name $buffer] 1
-  }
-  legalize $movable
-  foreach name [dict keys $movable] {
-    destroy_wires [$block findInst $name]
-  }
-  global_route -end_incremental -allow_congestion
-  route_changes
-  set antenna_nets [check_antennas -report_file $build_dir/${eco_stage}_antennas.rpt]
-}
-
-set drc_report [open $build_dir/${eco_stage}_drc.rpt]
-set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
-close $drc_report
-
-save_stage $eco_stage
-set report [open $build_dir/$eco_stage.rpt a]
-puts $report "drc_markers $drc_markers"
-puts $report "antenna_nets $antenna_nets"
-close $report
+# DETAILED ROUTE AND ANTENNAS (eco_route.tcl)
+file delete -force $build_dir/${eco_stage}_retry.odb $build_dir/${eco_stage}_retry.txt
+route_round route
