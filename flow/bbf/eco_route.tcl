@@ -216,14 +216,14 @@ proc route_round {step} {
   close $report
 }
 
-# The step of the last stop and the stops in it. After two in one step, every signal wire is
-# removed and the step routes from the guides alone, as the detailed route stage does: each
-# stop costs a session, and on run h1's first round each session found one more pin
-# (head_word_flat[95]_reg/RESET_B, then head_page_flat[38]_reg/RESET_B) while the wires round
-# it stayed in place.
+# The step of the last stop and the stops in it. After four in one step, every signal wire is
+# removed and the step routes from the guides alone, as the detailed route stage does. On run
+# h1's database (trial t4) the first round stopped twice, on head_word_flat[95]_reg/RESET_B and
+# then on head_page_flat[38]_reg/RESET_B, and the third session's route went from 2,844
+# markers after its first iteration to 0 after its eighth.
 set stopped_step ""
 set stops 0
-set stops_before_full_route 2
+set stops_before_full_route 4
 
 # A SESSION OF ITS OWN AFTER A STOP
 if {$::env(BBF_ECO_MODE) eq "route"} {
