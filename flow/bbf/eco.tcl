@@ -55,23 +55,24 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
-# SRAM CLOCK PINS
-# A leaf that clocks registers and an SRAM clock pin also drives the wire to that pin, which can
-# lie on the far edge of the macro: in run f4 the link SRAM's clk0 pin, about 430 um from its
-# leaf, gave the 21 registers on that leaf a clock edge of 174 ps at typical against 150. Each
-# such pin gets a driver of its own, of the leaf's master, beside the leaf and on the leaf's
-# input, so that its arrival stays near the leaf's and the registers' wire ends at the leaf.
-# Pins nearer than the reach below keep their leaf.
-set macro_clock_reach 200.0
-proc split_macro_clock_pins {} {
+# FAR CLOCK PINS
+# A leaf that clocks registers and a far clock pin also drives the wire to that pin: in run f4
+# the link SRAM's clk0 pin, about 430 um from its leaf, gave the 21 registers on that leaf a
+# clock edge of 174 ps at typical against 150, and in run k1 rd_b_rdata[22]_reg, 559 um from
+# its leaf, had 171 ps. Each SRAM or register clock pin farther than the reach below gets a
+# driver of its own, of the leaf's master, beside the leaf and on the leaf's input, so that
+# its arrival stays near the leaf's and the other registers' wire ends at the leaf.
+set far_clock_reach 200.0
+proc split_far_clock_pins {} {
   set leaves {}
   foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match sky130_fd_sc_hd__*df* [$master getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      if {![string match -nocase clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
         continue
       }
       set driver NULL
@@ -92,21 +93,24 @@ proc split_macro_clock_pins {} {
       set distance [expr {(abs([$pin_box xMin] + [$pin_box xMax] - [$leaf_box xMin] - [$leaf_box xMax])
                           + abs([$pin_box yMin] + [$pin_box yMax] - [$leaf_box yMin] - [$leaf_box yMax]))
                           / 2000.0}]
-      if {$distance < $::macro_clock_reach} {
+      if {$distance < $::far_clock_reach} {
         continue
       }
-      set input NULL
+      # Only a buffer or inverter can be copied onto its input
+      set inputs {}
       foreach pin [$leaf getITerms] {
-        if {[$pin isInputSignal]} {
-          set input [$pin getNet]
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [$pin getNet]
         }
       }
-      if {$input eq "NULL"} {
-        error "leaf [$leaf getName] of [$inst getName]/[[$iterm getMTerm] getName] has no input net"
+      if {[llength $inputs] != 1} {
+        puts "[$inst getName]/[[$iterm getMTerm] getName]: [format %.0f $distance] um from [$leaf getName], which has [llength $inputs] inputs, left on it"
+        continue
       }
+      set input [lindex $inputs 0]
       set label "[string map {. _ \\ {} \[ _ \] _} [$inst getName]]_[[$iterm getMTerm] getName]"
-      set buffer [odb::dbInst_create $::block [$leaf getMaster] "macro_clock_$label"]
-      set output [odb::dbNet_create $::block "macro_clock_net_$label"]
+      set buffer [odb::dbInst_create $::block [$leaf getMaster] "far_clock_$label"]
+      set output [odb::dbNet_create $::block "far_clock_net_$label"]
       $output setSigType CLOCK
       $buffer setLocation {*}[$leaf getLocation]
       $buffer setPlacementStatus PLACED
@@ -137,7 +141,10 @@ proc split_macro_clock_pins {} {
 #   2.1 mm away at 1.98 ns in the fourth-round trial on run f4;
 # - a buffer driver below buf_16 is sized up. Splitting such nets in the third round gave
 #   wires longer than the split assumed (place7671/X, 643 fF against 495);
-# - any other driver gives its farther half of loads to a buffer at their centroid.
+# - any other driver gives its farther half of loads to a buffer beside it. A buffer at their
+#   centroid left the driver with the whole wire: on run k1, _51029_/Y (o21ai_4) kept its one
+#   load, a buffer about 600 um away, at 171 fF and a 1.83 ns slew after two rounds, and it
+#   ended the worst setup path (-0.120 ns).
 # Pins whose slack is under the margin, a share of the limit. The report of violators alone
 # left out a pin 0.37 fF over (the dout1[18] pin of bank 3 after the fifth round on run f4).
 proc violators {check margin} {
@@ -277,17 +284,11 @@ proc split_loads {slew_limit share buffer_cell reach} {
     }
     set far [lrange [lsort -real -index 1 $placed] [expr {[llength $placed] / 2}] end]
     set pins {}
-    set sx 0.0
-    set sy 0.0
     foreach item $far {
       lappend pins [lindex $item 0]
-      set sx [expr {$sx + [lindex $item 2]}]
-      set sy [expr {$sy + [lindex $item 3]}]
     }
-    set x [expr {$sx / [llength $far]}]
-    set y [expr {$sy / [llength $far]}]
-    puts [format "load split: %s, %d to a buffer at (%.1f, %.1f)" $line [llength $pins] $x $y]
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+    puts [format "load split: %s, %d to a buffer beside the driver" $line [llength $pins]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location $origin \
       -buffer_name "load_split_$count" -net_name "load_split_net_$count"
     incr count
   }
@@ -315,7 +316,7 @@ if {$mode eq "func"} {
   repair_design_with_scan_nets -slew_margin 10 -cap_margin 10
   repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
   # After the repairs: made before them, the new nets stopped repair_design (EST-0104)
-  set split_leaves [split_macro_clock_pins]
+  set split_leaves [split_far_clock_pins]
 } else {
   repair_timing -hold -hold_margin 0.03
 }
