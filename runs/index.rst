@@ -298,3 +298,23 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 4,063 (first ECO round, not converged)
      - 848,994 (after the first ECO round)
      - h1_third_clean_run.rst
+   * - t4
+     - 3d4cc59 (ECO scripts only, on h1's ``eco_scan.odb``, 3 threads)
+     - first ECO round with each stopped detailed route in a session of its own
+     -
+     -
+     -
+     -
+     - 0 after two stops (stopped at the third antenna round)
+     -
+     - k1_fourth_clean_run.rst
+   * - k1
+     - 6ac31f4 to the detailed route, a42e92f from the ECO
+     - make signoff from a clean checkout: SIGNOFF FAIL on slack, clocks and electrical
+     - -0.120 (sign-off)
+     - -0.165
+     - met
+     - 0
+     - 0
+     - 849,151
+     - k1_fourth_clean_run.rst
