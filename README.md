@@ -93,22 +93,16 @@ Closed:
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- The block is not signed off: `make signoff` has not run from a clean checkout to the end
-  with the flow of the latest commit. Run g1's route stage routed to 0 markers, then its first
-  antenna round after detailed routing stopped on congested guides (DRT-0352). Run g2 went on
-  past that with the detailed route in a stage of its own: its extraction read WNS -7.73 ns
-  (the global-route estimate had read -8.60 ns where the placement estimate that the route
-  stage repairs on read +0.05 ns), and the first ECO round's detailed route stopped
-  converging at about 14,025 markers (`runs/g2_second_clean_run.rst`). Run g3 found the cause
-  in the global route (162 nets on detours of up to 5.5 mm round bank 2 and the link macro);
-  with the routability-driven placement and the repair on global routes, the route stage ends
-  at -0.19 ns on the global routes (trial t2). Run h1, `make signoff` from a clean checkout of
-  that flow (commit ae64b43), read -0.18 ns on its extraction before any ECO, but its first ECO
-  round's detailed route stayed at 4,063 markers and the run was stopped there
-  (`runs/h1_third_clean_run.rst`). The markers are the wires of stopped attempts: the router
-  stops on a pin without an access point (DRT-1231) part way through its first iteration, and
-  each retry of the ECO's script inherited the wires of the one before (1,727, then 4,063
-  markers).
+- The block is not signed off. Run k1, `make signoff` from a clean checkout (commit 6ac31f4 to
+  the detailed route, a42e92f from the ECO), routed to 0 markers and 0 antenna nets in two ECO
+  rounds, each stopped detailed route going on in a session of its own, and its sign-off
+  failed on three checks: setup -0.120 ns on 2 endpoints, slew on 8 pins and capacitance on 3
+  (one o21ai_4 left driving a 600 um wire by the ECO's load split), and a 171 ps clock edge at
+  tt on one register 559 um from its leaf (`runs/k1_fourth_clean_run.rst`). Commit 367693e
+  fixes both in the ECO; run k2 repeats the ECO and later stages with it. Runs g1, g2 and h1
+  stopped earlier (`runs/g1_first_clean_run.rst`, `runs/g2_second_clean_run.rst`,
+  `runs/h1_third_clean_run.rst`), and run g3 found the cause of g2's -7.73 ns in the global
+  route (`runs/g3_route_detours.rst`).
 - core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
   against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
   0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
