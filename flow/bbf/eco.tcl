@@ -60,8 +60,10 @@ set_global_routing_layer_adjustment met4 0.0
 # the link SRAM's clk0 pin, about 430 um from its leaf, gave the 21 registers on that leaf a
 # clock edge of 174 ps at typical against 150, and in run k1 rd_b_rdata[22]_reg, 559 um from
 # its leaf, had 171 ps. Each SRAM or register clock pin farther than the reach below gets a
-# driver of its own, of the leaf's master, beside the leaf and on the leaf's input, so that
-# its arrival stays near the leaf's and the other registers' wire ends at the leaf.
+# driver of its own, of the leaf's master, on the leaf's input, so that the other registers'
+# wire ends at the leaf. An SRAM pin's driver stands beside the leaf, which served every SRAM
+# pin in runs e6 and k2. A register's stands halfway between leaf and pin: beside the leaf, it
+# left rd_b_rdata[22]_reg at 150.78 ps in run k2, the rest of the edge being the 559 um wire.
 set far_clock_reach 200.0
 proc split_far_clock_pins {} {
   set leaves {}
@@ -112,7 +114,12 @@ proc split_far_clock_pins {} {
       set buffer [odb::dbInst_create $::block [$leaf getMaster] "far_clock_$label"]
       set output [odb::dbNet_create $::block "far_clock_net_$label"]
       $output setSigType CLOCK
-      $buffer setLocation {*}[$leaf getLocation]
+      if {[$master isBlock]} {
+        $buffer setLocation {*}[$leaf getLocation]
+      } else {
+        $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] + [$leaf_box xMin] + [$leaf_box xMax]) / 4}] \
+          [expr {([$pin_box yMin] + [$pin_box yMax] + [$leaf_box yMin] + [$leaf_box yMax]) / 4}]
+      }
       $buffer setPlacementStatus PLACED
       foreach pin [$buffer getITerms] {
         if {[$pin isInputSignal]} {
@@ -123,7 +130,7 @@ proc split_far_clock_pins {} {
       }
       $iterm disconnect
       $iterm connect $output
-      puts "[$inst getName]/[[$iterm getMTerm] getName]: own driver [$buffer getName] beside [$leaf getName], [format %.0f $distance] um from the pin ($others other pins on the leaf)"
+      puts "[$inst getName]/[[$iterm getMTerm] getName]: own driver [$buffer getName] for [$leaf getName], [format %.0f $distance] um from the pin ($others other pins on the leaf)"
       lappend leaves [$leaf getName]
     }
   }
