@@ -1,38 +1,45 @@
 Korimako-BBF clock and reset map
 ================================
 
-Each functional clock enters through a clkbuf_16 at its pin and a root mux (``bbf_clock_mux``,
-mux2_8) that passes ``scan_clk`` while ``scan_mode`` is 1.
+Each functional clock goes from its pin straight into a root mux (``bbf_clock_mux``, mux2_8)
+that passes ``scan_clk`` while ``scan_mode`` is 1. No clock pin has a buffer of its own, except
+``scan_clk``, whose clkbuf_16 feeds the three port-domain muxes.
 
 Clocks
 ------
 
-The figures are run e6's at ss, on the sign-off extraction with the SDC derates, for the rising
+The figures are run k2's at ss, on the sign-off extraction with the SDC derates, for the rising
 edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew its
 width. Cells are counted from the pin to the register. The register counts leave out the 18
 SRAM clock pins, which the project's clock measurement (``scripts/clock_targets.tcl``) counts as
-sinks (10,862 on ``core_clk``). The target is the insertion limit and then the skew limit.
+sinks (10,862 on ``core_clk``). The target is the insertion limit and then the skew limit. The
+table is written by ``scripts/clock_map.tcl`` (``make clock-map``).
 
-=================  ==============  =========  ========  ============  =========  ===============
-Tree               Pin (um)        Registers  Cells     Arrival (ns)  Skew (ns)  Target (ns)
-=================  ==============  =========  ========  ============  =========  ===============
-core_clk, ungated  south, x 1676   5,510      9 to 14   4.16 to 4.64  0.48
-core_clk, gate A                   2,667      11 to 13  4.15 to 5.15  1.00
-core_clk, gate B                   2,667      9 to 15   4.05 to 4.52  0.47
-core_clk, all                      10,844     9 to 15   4.05 to 5.15  1.10       3.5, 0.6 (miss)
-dec_clk            west, y 849     934        5         2.07 to 2.13  0.06       3.0, 0.5
-moda_clk           east, y 1583    168        6         2.02 to 2.10  0.08       3.0, 0.5
-modb_clk           east, y 883     168        5         2.15 to 2.20  0.06       3.0, 0.5
-scan_clk, all      south, x 1686   12,114     8 to 15   3.91 to 5.21  1.30       3.0, 0.5 (miss)
-=================  ==============  =========  ========  ============  =========  ===============
+=================  =============  =========  =======  ============  =========  ===============
+Tree               Pin (um)       Registers  Cells    Arrival (ns)  Skew (ns)  Target (ns)
+=================  =============  =========  =======  ============  =========  ===============
+core_clk, ungated  south, x 2198  5,510      9 to 15  4.35 to 5.04  0.69
+core_clk, gate A                  2,667      9 to 13  4.18 to 4.74  0.56
+core_clk, gate B                  2,667      8 to 12  4.24 to 4.64  0.40
+core_clk, all                     10,844     8 to 15  4.18 to 5.04  0.86       3.5, 0.6 (miss)
+dec_clk            west, y 849    934        4        1.77 to 1.92  0.15       3.0, 0.5
+moda_clk           east, y 1583   168        5        1.85 to 1.94  0.09       3.0, 0.5
+modb_clk           east, y 883    168        5        1.98 to 2.05  0.07       3.0, 0.5
+scan_clk, all      south, x 2207  12,114     8 to 15  3.90 to 5.10  1.20       3.0, 0.5 (miss)
+=================  =============  =========  =======  ============  =========  ===============
 
-- dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees, the modulator clocks behind
-  one more clkbuf_16 at the mux.
+The SRAM clock pins, left out of the register counts, see 4.46 to 4.95 ns on ``core_clk`` and
+4.53 to 5.01 ns on ``scan_clk``.
+
+- dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees behind the mux.
 - core_clk: the mux, and each carrier core's gate beside it (``bbf_clock_gate``, sdlclkp_4,
   closed while its carrier is stopped and idle), drive a clkinv_16 trunk and taps over clkbuf_16
-  leaves, with 1,678 delay cells on leaf inputs. The 18 SRAM clock pins are on ungated leaves.
-- scan_clk: its pin buffer drives the core mux, and a branch buffer, a repeater and one delay
-  cell feed each other mux.
+  leaves, with 1,497 delay cells on leaf inputs. The 18 SRAM clock pins are on ungated
+  leaves. SRAM and register clock pins over 200 um from their leaf have a copy of the leaf
+  beside it, on the leaf's input (seven SRAM pins and two registers in run k2). The flow of
+  commit e16eb00 places a register's copy halfway to its pin instead, which has not been run.
+- scan_clk: besides its direct input to the core mux, a branch buffer, a repeater and one delay
+  cell after its pin buffer feed each other mux.
 
 Data crosses only through async FIFOs (entries by bits: 16 x 36 and 8 x 38 from ``dec_clk``,
 32 x 36 to each carrier), control through two-flop synchronizers (those named below,

@@ -8,7 +8,7 @@ from the lower-left corner of the die. The clock is the one that the port's dela
 the functional SDC, or in the scan SDC for the scan ports.
 
 The table is written by ``scripts/pin_order.tcl`` (``make pin-order``) from the final database
-and the SDC views of run e6, so it is regenerated rather than edited.
+and the SDC views of run k2, so it is regenerated rather than edited.
 
 ==============  =========  ============================  =====  =====  =============
 Pin             Direction  Clock                         Side   Layer  Position (um)
@@ -199,41 +199,41 @@ cara_stop_req   input      moda_clk                      east   met3   1564.340
 cara_valid      output     moda_clk                      east   met3   1573.860
 moda_clk        input      moda_clk (source)             east   met3   1583.380
 moda_rst_n      input      asynchronous                  east   met3   1592.220
-core_rst_n      input      asynchronous                  south  met2   148.810
-scan_mode       input      static                        south  met2   226.090
-scan_en         input      static                        south  met2   303.830
-scan_in[0]      input      scan_clk, scan mode           south  met2   381.110
-scan_out[0]     output     scan_clk, scan mode           south  met2   458.390
-scan_in[1]      input      scan_clk, scan mode           south  met2   536.130
-scan_out[1]     output     scan_clk, scan mode           south  met2   613.410
-scan_in[2]      input      scan_clk, scan mode           south  met2   690.690
-scan_out[2]     output     scan_clk, scan mode           south  met2   768.430
-scan_in[3]      input      scan_clk, scan mode           south  met2   845.710
-scan_out[3]     output     scan_clk, scan mode           south  met2   922.990
-scan_in[4]      input      scan_clk, scan mode           south  met2   1000.730
-scan_out[4]     output     scan_clk, scan mode           south  met2   1078.010
-scan_in[5]      input      scan_clk, scan mode           south  met2   1155.290
-scan_out[5]     output     scan_clk, scan mode           south  met2   1233.030
-scan_in[6]      input      scan_clk, scan mode           south  met2   1310.310
-scan_out[6]     output     scan_clk, scan mode           south  met2   1387.590
-scan_in[7]      input      scan_clk, scan mode           south  met2   1465.330
-scan_out[7]     output     scan_clk, scan mode           south  met2   1542.610
-core_clk        input      core_clk (source)             south  met2   1676.470
-scan_clk        input      scan_clk (source), scan mode  south  met2   1686.130
-scan_in[8]      input      scan_clk, scan mode           south  met2   1827.350
-scan_out[8]     output     scan_clk, scan mode           south  met2   1919.350
-scan_in[9]      input      scan_clk, scan mode           south  met2   2011.350
-scan_out[9]     output     scan_clk, scan mode           south  met2   2103.350
-scan_in[10]     input      scan_clk, scan mode           south  met2   2194.890
-scan_out[10]    output     scan_clk, scan mode           south  met2   2286.890
-scan_in[11]     input      scan_clk, scan mode           south  met2   2378.890
-scan_out[11]    output     scan_clk, scan mode           south  met2   2470.890
-scan_in[12]     input      scan_clk, scan mode           south  met2   2562.890
-scan_out[12]    output     scan_clk, scan mode           south  met2   2654.890
-scan_in[13]     input      scan_clk, scan mode           south  met2   2746.890
-scan_out[13]    output     scan_clk, scan mode           south  met2   2838.890
-scan_in[14]     input      scan_clk, scan mode           south  met2   2930.430
-scan_out[14]    output     scan_clk, scan mode           south  met2   3022.430
-scan_in[15]     input      scan_clk, scan mode           south  met2   3114.430
-scan_out[15]    output     scan_clk, scan mode           south  met2   3206.430
+core_rst_n      input      asynchronous                  south  met2   162.610
+scan_mode       input      static                        south  met2   267.490
+scan_en         input      static                        south  met2   372.370
+scan_in[0]      input      scan_clk, scan mode           south  met2   477.250
+scan_out[0]     output     scan_clk, scan mode           south  met2   582.130
+scan_in[1]      input      scan_clk, scan mode           south  met2   687.010
+scan_out[1]     output     scan_clk, scan mode           south  met2   791.890
+scan_in[2]      input      scan_clk, scan mode           south  met2   896.770
+scan_out[2]     output     scan_clk, scan mode           south  met2   1001.650
+scan_in[3]      input      scan_clk, scan mode           south  met2   1106.530
+scan_out[3]     output     scan_clk, scan mode           south  met2   1210.950
+scan_in[4]      input      scan_clk, scan mode           south  met2   1315.830
+scan_out[4]     output     scan_clk, scan mode           south  met2   1420.710
+scan_in[5]      input      scan_clk, scan mode           south  met2   1525.590
+scan_out[5]     output     scan_clk, scan mode           south  met2   1630.470
+scan_in[6]      input      scan_clk, scan mode           south  met2   1735.350
+scan_out[6]     output     scan_clk, scan mode           south  met2   1840.230
+scan_in[7]      input      scan_clk, scan mode           south  met2   1945.110
+scan_out[7]     output     scan_clk, scan mode           south  met2   2049.990
+core_clk        input      core_clk (source)             south  met2   2197.650
+scan_clk        input      scan_clk (source), scan mode  south  met2   2207.310
+scan_in[8]      input      scan_clk, scan mode           south  met2   2331.970
+scan_out[8]     output     scan_clk, scan mode           south  met2   2391.770
+scan_in[9]      input      scan_clk, scan mode           south  met2   2451.110
+scan_out[9]     output     scan_clk, scan mode           south  met2   2510.450
+scan_in[10]     input      scan_clk, scan mode           south  met2   2569.790
+scan_out[10]    output     scan_clk, scan mode           south  met2   2629.130
+scan_in[11]     input      scan_clk, scan mode           south  met2   2688.470
+scan_out[11]    output     scan_clk, scan mode           south  met2   2747.810
+scan_in[12]     input      scan_clk, scan mode           south  met2   2807.150
+scan_out[12]    output     scan_clk, scan mode           south  met2   2866.490
+scan_in[13]     input      scan_clk, scan mode           south  met2   2925.830
+scan_out[13]    output     scan_clk, scan mode           south  met2   2985.170
+scan_in[14]     input      scan_clk, scan mode           south  met2   3044.510
+scan_out[14]    output     scan_clk, scan mode           south  met2   3103.850
+scan_in[15]     input      scan_clk, scan mode           south  met2   3163.650
+scan_out[15]    output     scan_clk, scan mode           south  met2   3222.990
 ==============  =========  ============================  =====  =====  =============
