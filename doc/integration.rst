@@ -8,9 +8,10 @@ two modulators on its east edge. Each port's clock and reset enter beside its po
 behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
 drawn in the Korimako-BBF clock and reset map.
 
-The figures below are from run e6, the routed database of run f4 after six ECO rounds. The
-sign-off command passed on it, while the insertion and skew targets of ``core_clk`` and
-``scan_clk`` are still missed.
+The figures below are from run k2 (commit 367693e), the latest routed database. Its sign-off
+failed on one register's clock edge at typical (150.78 ps against 150 ps), and the insertion
+and skew targets of ``core_clk`` and ``scan_clk`` are still missed, so the block is not signed
+off and these views are for early integration only.
 
 
 Views
@@ -43,33 +44,34 @@ register is the one whose arrival the slow corner puts nearest the mean. The rea
 exceptions stand only in the project's own constraints. The pin order is listed pin by pin in
 the Korimako-BBF pin order.
 
-``make views-check`` reads the views back as the top would, and did so on run e6:
+``make views-check`` reads the views back as the top would, and did so on run k2:
 
 - openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
-  its clock tree paths, 1.760, 1.703 and 1.785 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  its clock tree paths, 1.535, 1.583 and 1.703 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
 - sta reads ``bbf.v`` with the slow and fast SPEF and both SDC views. Every net with a load is
-  annotated, and the worst slacks equal sign-off's: setup 0.303 and hold 0.302 ns at ss, 4.616
-  and 0.031 ns at ff in ``func``, 14.824 and 0.347 ns at ss, 17.156 and 0.031 ns at ff in
-  ``scan``. The setup at ff is an SRAM read path and an estimate.
-- ``bbf_physical.v`` links with only fill and tap cells left without timing.
+  annotated. The worst slacks are setup 0.173 and hold 0.192 ns at ss, 4.710 and 0.031 ns at ff
+  in ``func``, 15.000 and 0.359 ns at ss, 17.260 and -0.001 ns at ff in ``scan``, against
+  sign-off's setup 0.173 and hold 0.192 ns at ss, 4.710 and 0.031 ns at ff in ``func``, and 15.000 and 0.359 ns at ss, 17.260 and 0.014 ns at ff in ``scan``. The scan hold at ff misses by 1 ps in this reading, so the check
+  failed there and did not go on to link ``bbf_physical.v``. ``bbf.v`` leaves out the antenna
+  diodes, whose input capacitance sign-off counts, which is the likely cause. The setup at ff
+  is an SRAM read path and an estimate.
 - The GDS has the single top cell ``bbf``, of the abstract's size.
 
-Worst port slack of each group in ns, through the model and in the sign-off command's timing of
-run e6:
+Worst port slack of each group in ns, through the model of run k2 (the sign-off command's slack
+check, which times every port path flat, passed at every corner):
 
-==============  ======  ========  ========  ========  ========
-Ports           Budget  Setup ss  Setup ss  Hold ff   Hold ff
-                        model     sign-off  model     sign-off
-==============  ======  ========  ========  ========  ========
-``ing_*`` in    7.5     2.633     2.173     0.216     0.120
-``ing_*`` out   7.5     5.671     5.825     0.669     0.452
-``cara_*`` in   7.0     4.453     4.138     0.311     0.207
-``cara_*`` out  8.0     4.616     4.761     0.198     0.207
-``carb_*`` in   7.0     3.658     3.288     0.339     0.232
-``carb_*`` out  8.0     4.093     4.232     0.244     0.255
-==============  ======  ========  ========  ========  ========
+==============  ======  ========  ========
+Ports           Budget  Setup ss  Hold ff
+==============  ======  ========  ========
+``ing_*`` in    7.5     3.210     0.206
+``ing_*`` out   7.5     5.908     0.628
+``cara_*`` in   7.0     3.012     0.438
+``cara_*`` out  8.0     3.114     0.257
+``carb_*`` in   7.0     3.380     0.320
+``carb_*`` out  8.0     4.262     0.234
+==============  ======  ========  ========
 
 Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's
 derates aside, so its setup and hold arcs carry no OCV, and an input's setup reads 0.3 to 0.46
@@ -88,7 +90,7 @@ Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east ed
 dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
 the west edge). The south edge runs from west to east in the order of the table. Spans run
 between pin centres, measured from the south-west corner of the die in the final database of
-run e6.
+run k2.
 
 =======  ==================================================  ==================
 Edge     Pins in order                                       Span (um)
@@ -96,10 +98,10 @@ Edge     Pins in order                                       Span (um)
 west     ``dec_clk``, ``dec_rst_n``, ``ing_*`` (78 pins)     y 849.0 to 1145.5
 east     ``carb_*``, ``modb_clk``, ``modb_rst_n`` (54 pins)  y 401.5 to 892.5
 east     ``cara_*``, ``moda_clk``, ``moda_rst_n`` (54 pins)  y 1101.9 to 1592.2
-south    ``core_rst_n``, ``scan_mode``, ``scan_en``          x 148.8 to 303.8
-south    ``scan_in[i]`` beside ``scan_out[i]``, i = 0 to 7   x 381.1 to 1542.6
-south    ``core_clk``, ``scan_clk``                          x 1676.5, 1686.1
-south    ``scan_in[i]`` beside ``scan_out[i]``, i = 8 to 15  x 1827.4 to 3206.4
+south    ``core_rst_n``, ``scan_mode``, ``scan_en``          x 162.6 to 372.4
+south    ``scan_in[i]`` beside ``scan_out[i]``, i = 0 to 7   x 477.3 to 2050.0
+south    ``core_clk``, ``scan_clk``                          x 2197.7, 2207.3
+south    ``scan_in[i]`` beside ``scan_out[i]``, i = 8 to 15  x 2332.0 to 3223.0
 =======  ==================================================  ==================
 
 
@@ -107,7 +109,7 @@ Power
 -----
 
 The supply ``VDD`` and the ground ``VSS`` run across the block on met5 straps, which end in pins
-on the west and east edges, and the top must connect both edges. The grid as built in run e6:
+on the west and east edges, and the top must connect both edges. The grid as built in run k2:
 
 ==============  ===============================================================================
 Layer           Shapes
@@ -120,15 +122,15 @@ met1            rails of 0.48 um on every cell row
 SRAMs           met5 straps cross each macro and drop onto its met4 ``vccd1`` and ``vssd1`` pins
 ==============  ===============================================================================
 
-The sign-off IR check of run e6 found a static drop of 16.1 mV on ``VDD`` (0.89% of 1.80 V) and
-15.9 mV on ``VSS`` (0.88%), both near the middle of the die, against the limit of 3% per rail.
-It took 178 mW (99 mA per rail at 1.80 V) from the testbench workload's activity, with an ideal
-supply at every one of the 76 pins of each net. Both figures rest on the typical-only SRAM views
-and are estimates.
+The sign-off IR check of run k2 found a static drop of 15.1 mV on ``VDD`` (0.84% of 1.80 V) and
+15.3 mV on ``VSS`` (0.85%), both at the link SRAM near the north edge, against the limit of 3%
+per rail. It took 181 mW from the testbench workload's activity, with an ideal supply at every
+pin shape of each net on met5. Both figures rest on the typical-only SRAM views and are
+estimates.
 
 Drops add up through a hierarchy, so the 3% must cover the chip's grid and the block's
-together. The specification reads the limit at the slow corner as 48 mV. The block takes 16.1
-mV of it, which leaves the top at most 31.9 mV per rail from the chip supply to the block pins.
+together. The specification reads the limit at the slow corner as 48 mV. The block takes 15.3
+mV of it, which leaves the top at most 32.7 mV per rail from the chip supply to the block pins.
 The block's figure holds only with every strap fed at both edges. Fewer pins, or one edge, would
 raise it, and that case was not analyzed.
 
@@ -154,9 +156,9 @@ are timed against it.
 
 The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and the constraints
 take a 50% duty cycle. The worst of these half-cycle paths (bank 7 ``dout1`` to its capture
-register) has 2.27 ns of setup slack at ss in our own timing of run e6 on the sign-off
-extraction, so the low phase may fall short of 6.667 ns by less than that. The figure rests on
-the typical-only SRAM view and is an estimate.
+register) had 2.27 ns of setup slack at ss in our own timing of run e6 on the sign-off
+extraction, so the low phase may fall short of 6.667 ns by less than that. That timing was not
+repeated on run k2. The figure rests on the typical-only SRAM view and is an estimate.
 
 The port budgets of the SDC count from the mean clock arrival at the block's registers:
 
@@ -167,21 +169,21 @@ The port budgets of the SDC count from the mean clock arrival at the block's reg
   on every port.
 
 The top must therefore clock each neighbour's port registers at about that mean after the
-block's clock pin, given in the last column below. A neighbour clocked earlier by some amount
-gains that much setup budget and needs as much minimum delay outside for hold, and one clocked
-later the reverse. The table gives the arrivals at the block's own port registers, from its
-clock pin driven as in the SDC, in our timing session on run e6 with the sign-off SPEF of each
-corner and the SDC derates. The ranges run from the earliest early to the latest late arrival,
-and the mean is the sign-off clocks check's figure over all registers of the clock.
+block's clock pin, given below. A neighbour clocked earlier by some amount gains that much setup
+budget and needs as much minimum delay outside for hold, and one clocked later the reverse. The
+table gives the sign-off clocks check's mean arrival over all registers of each clock in run
+k2, from its clock pin driven as in the SDC, with the SDC derates. The arrivals at the port
+registers alone were measured only on run e6, where they lay within 0.14 ns of that mean at ss
+for the port clocks and within 0.8 ns for ``scan_clk``.
 
-=========================  ============  ==============  ============  ============  ============
-Ports                      Clock         Port registers  ss (ns)       ff (ns)       Mean, ss, ff
-=========================  ============  ==============  ============  ============  ============
-``ing_*``                  ``dec_clk``   903             1.87 to 2.13  0.71 to 0.81  2.01, 0.77
-``cara_*``                 ``moda_clk``  60              1.83 to 2.09  0.70 to 0.81  1.96, 0.75
-``carb_*``                 ``modb_clk``  60              1.94 to 2.20  0.73 to 0.84  2.07, 0.78
-``scan_in``, ``scan_out``  ``scan_clk``  32              3.55 to 5.00  1.33 to 1.93  4.24, 1.63
-=========================  ============  ==============  ============  ============  ============
+=========================  ============  ========  ========  ========
+Ports                      Clock         ss (ns)   tt (ns)   ff (ns)
+=========================  ============  ========  ========  ========
+``ing_*``                  ``dec_clk``   1.79      1.01      0.68
+``cara_*``                 ``moda_clk``  1.81      1.02      0.69
+``carb_*``                 ``modb_clk``  1.93      1.09      0.73
+``scan_in``, ``scan_out``  ``scan_clk``  4.33      2.49      1.68
+=========================  ============  ========  ========  ========
 
 No port is timed against ``core_clk``, so its insertion enters no top-level budget.
 
@@ -205,7 +207,7 @@ releases need no order between them.
 
 The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
 to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
-not simulated. In the sign-off of run e6, recovery and removal are met at ss, tt and ff in the
+not simulated. In the sign-off of run k2, recovery and removal are met at ss, tt and ff in the
 functional mode, and recovery in scan mode.
 
 
@@ -223,7 +225,7 @@ sections of the Korimako-BBF interface. For carrier A:
    clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.
 
 While a carrier is stopped, its output FIFO stays in flush, which holds back only that carrier.
-In the testbench's workload run, as the sign-off of run e6 ran it, each carrier stopped and
+In the testbench's workload run, as the sign-off of run k2 ran it, each carrier stopped and
 restarted 11 times and was ready at most 42 cycles after its release.
 
 
@@ -246,7 +248,7 @@ Chains             Clock         Flops in each
 15                 ``moda_clk``  166
 =================  ============  =============
 
-The scan shift simulation of run e6's final netlist passed on all 16 chains.
+The scan shift simulation of run k2's final netlist passed on all 16 chains.
 
 
 Keep-outs and routing over the block
@@ -259,8 +261,8 @@ and met1 to met5 over the whole block, so the top routes nothing across it and r
 from outside. In the layout met5 is free between the straps (25.6 um gaps), but the abstract
 does not offer it.
 
-Written from run e6 in our own session, that abstract's obstructions stop at y = 2103.085 um,
-7.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
+Written from run k2, that abstract's obstructions stop at y = 2100.08 um,
+10.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
 the outline was not checked.
 
 

@@ -318,3 +318,13 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 849,151
      - k1_fourth_clean_run.rst
+   * - k2
+     - 367693e from the ECO, on k1's route stage
+     - make signoff: SIGNOFF FAIL on one clock-pin edge (150.78 ps at tt against 150)
+     - +0.173 (sign-off)
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 848,953
+     - k2_fifth_clean_run.rst

@@ -1,21 +1,36 @@
 name,figure,value
 bbf,bench_carrier_restarts,11
+bbf,bench_carrier_restarts_a,11
+bbf,bench_carrier_restarts_b,11
 bbf,bench_carrier_word_pct,100
+bbf,bench_carrier_word_pct_a,100
+bbf,bench_carrier_word_pct_b,100
 bbf,bench_frame_start_max_cycles,3
+bbf,bench_frame_start_max_cycles_a,3
+bbf,bench_frame_start_max_cycles_b,3
 bbf,bench_ingress_accept_pct,100
 bbf,bench_ownership_pad_pct,52.7
 bbf,bench_pdu_errors,0
+bbf,bench_pdus_while_other_stopped_a,36
+bbf,bench_pdus_while_other_stopped_b,35
+bbf,bench_restart_frame_start_max_cycles_a,3
+bbf,bench_restart_frame_start_max_cycles_b,3
 bbf,bench_restart_ready_max_cycles,42
-bbf,cell_area_um2,743299
+bbf,bench_restart_ready_max_cycles_a,41
+bbf,bench_restart_ready_max_cycles_b,42
+bbf,bench_stop_cut_pdus,8
+bbf,bench_stop_cut_pdus_crc_checked,8
+bbf,bench_stop_cut_pdus_resumed,8
+bbf,cell_area_um2,774719
 bbf,core_area_um2,6.98206e+06
 bbf,die_area_um2,7.09751e+06
-bbf,excepted_endpoints,4614
+bbf,excepted_endpoints,4620
 bbf,exceptions,21
-bbf,hold_slack_ns,0.030653
+bbf,hold_slack_ns,0.014253
 bbf,max_delays_ns,53.333
 bbf,period_ns,13.333
-bbf,power_mw,178.269
-bbf,setup_slack_ns,0.303498
+bbf,power_mw,180.568
+bbf,setup_slack_ns,0.173028
 bbf,synth_cells,40884
-bbf,timed_endpoints,71073
-bbf,wire_length_um,4.44092e+06
+bbf,timed_endpoints,71076
+bbf,wire_length_um,4.73737e+06

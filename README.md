@@ -9,58 +9,56 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run e6](runs/e6_route.png)
+![Routed design, run k2](runs/k2_route.png)
 
-The figures below come from run e6: the routed database of run f4 (the third full run from RTL
-to GDS, flow of commit b593ae9, 12 threads) after six ECO rounds (`flow/bbf/eco.tcl` of commit
-5485ea3 for e1, 4e5c6e4 for e2, c79b490 for e3, edd5ba0 for e4 and e5, e614b87 for e6),
-filled and streamed by the flow of commit e614b87, and signed off by `signoff run
-signoff/bbf.toml -j 14 --record`. `runs/e_eco_rounds.rst` records the rounds,
-`runs/f4_third_full_run.rst` the run below them, and `runs/index.rst` lists every run. The
-sign-off command's run on e6 gave **SIGNOFF PASS** (29 checks passed, none open), but e6 is not
-the output of one `make signoff` from a clean checkout, so **the block is not signed off**.
-The project's own clock measurement also misses insertion and skew on core_clk and scan_clk
-after four attempts (run c4), which stands in `signoff/pending` with its figures and cause.
+The figures below come from run k2 (`runs/k2_fifth_clean_run.rst`): `make signoff` at commit
+367693e in a copy of run k1's build folder, whose stages up to the detailed route were built
+by `make signoff` from a clean checkout (`runs/k1_fourth_clean_run.rst`, commit 6ac31f4 to the
+detailed route, whose files those stages read are the same at 367693e). Its sign-off, `signoff
+run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF FAIL** with 28 checks passed and one
+failed: the clock edge of one register, `rd_b_rdata[22]_reg`, is 150.78 ps at tt against 150.
+**The block is not signed off.** The project's own clock measurement also misses insertion
+and skew on core_clk and scan_clk, which stands in `signoff/pending` with its figures and
+cause. Commit e16eb00 mends the clock edge in the ECO and has not been run.
 
-The flow of the latest commit differs from e6's: wire estimates fitted to the sign-off
-extraction (run r1), a routability-driven global placement (run g3), repeaters on nets over
-600 um at placement, no port buffers on the clocks and the clock pins at 0.655 of the die
-width (run c4), a route stage that repairs on those estimates with a 10% met3 reserve (run g1)
-and ends with a repair on the global routes themselves (run g3), a detailed route in a stage of
-its own, and two ECO rounds in place of six. Runs g1 and g2 of the flow before the
-routability-driven placement stopped in the route stage and in the first ECO round
-(`runs/g1_first_clean_run.rst`, `runs/g2_second_clean_run.rst`); run g3 traced g2's -7.73 ns
-to nets that the congested global route sent round the macros (`runs/g3_route_detours.rst`).
-No run of this flow has been signed off. The RTL is frozen at commit 1b09e89. Power and IR drop rest on
-the typical-only SRAM views and are estimates, as are the paths that touch an SRAM.
+The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
+port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
+(run g3), repair and placement on wire estimates fitted to the sign-off extraction (run r1),
+clock trees, shift-mode hold, a route stage that repairs on those estimates with a 10% met3
+reserve and then on the global routes (runs g1 and g3), a detailed route in a stage of its
+own, two ECO rounds on the extracted design, fill and GDS. In the ECO a detailed route that
+stops on a pin without an access point goes on in a session of its own (run k1). The RTL is
+frozen at commit 1b09e89. Power and IR drop rest on the typical-only SRAM views and are
+estimates, as are the paths that touch an SRAM.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.304 ns at ss (f4 routed: -1.165 ns on 9 endpoints) | e6, extracted |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | e6 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | e6 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met (f4 routed: hold -0.049 ns at ff) | e6 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.031 ns at ff | e6 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | e6 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | e6 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | e6 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 1.10 ns, dec 0.06, moda 0.08, modb 0.06, scan_clk 1.30 ns (extracted, ss) | e6 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 5.15 ns, dec 2.13, moda 2.10, modb 2.20, scan_clk 5.21 ns (extracted, ss) | e6 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | e6 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (e3: slew over on 43 pins, capacitance on 2) | e6 |
-| Starting utilization | 45% | 45.06% with taps before placement, 47.04% routed (project's script on the final database) | f4, e6 |
-| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600) | e6 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | e6 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.89% on VDD, 0.88% on VSS (estimate; 178 mW in all, estimate) | e6 |
-| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | e6 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.173 ns at ss (k1: -0.120 ns on 2 endpoints) | k2, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k2 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k2 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k2 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.014 ns at ff in scan | k2 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k2 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k2 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k2 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.86 ns, dec 0.15, moda 0.09, modb 0.07, scan_clk 1.20 ns (extracted, ss, `scripts/clock_targets.tcl`) | k2 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 5.04 ns, dec 1.92, moda 1.94, modb 2.05, scan_clk 5.10 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`) | k2 |
+| Clock-pin edge | 150 ps at tt | 150.78 ps on `rd_b_rdata[22]_reg/CLK`, every other pin under 150 (k1: 170.95 ps) | k2 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k2 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k1: slew over on 8 pins, capacitance on 3) | k2 |
+| Starting utilization | 45% | 45.06% with taps before placement, 47.49% routed | k2 |
+| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k2 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k2 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.84% on VDD, 0.85% on VSS (estimate; 181 mW in all, estimate) | k2 |
+| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k2 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
-| Request to first BBHEADER word | at most 6 cycles | 3 | bench, workload |
-| Restart to ready | at most 64 cycles | 42 | bench, workload |
+| Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
+| Restart to ready | at most 64 cycles | 41 (carrier A), 42 (carrier B) | bench, workload |
 | Stops and restarts per carrier | at least 10 | 11 | bench, workload |
-| PDUs lost, repeated, reordered or corrupted | 0 | 0 | bench, workload |
+| PDUs lost, repeated, reordered or corrupted | 0 | 0; 8 PDUs cut at a stop, resumed and CRC-checked | bench, workload |
 
 ## Closed and open
 
@@ -72,20 +70,20 @@ Closed:
   coverage 99.1% of lines and 97.1% of branches (all in CI).
 - Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
   clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
-- Sign-off: SIGNOFF PASS on e6, with lock, design, size, structure, bench, coverage, equiv,
-  crossings, grid, antenna, parasitics, electrical, slack, gatesim (22 of 22), macros,
-  corners, rtl (every register and SRAM input proved against the RTL), mutants, power,
-  placement, exceptions, clocks, constrained, sdc, routing, ir, lvs, drc (the kit deck) and
-  goals passing. `runs/signoff.csv` holds the recorded figures of e6.
-- Timing in both modes at ss, tt and ff: setup (the last miss, -1.165 ns on f4, closed by the
-  ECO rounds), hold, recovery and removal.
-- Slew and capacitance at every corner in both modes (e3 left slew over on 43 pins and
-  capacitance on 2; rounds 4 to 6 put repeater chains on the long nets and buffers beside
-  the SRAM outputs).
-- Clock-pin edges under 150 ps at typical on every clock pin (the SRAM clock pins far from
-  their leaf got drivers of their own in the ECO).
+- Sign-off of run k2: 28 of 29 judged checks pass (lock, design, size, structure, bench,
+  coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (22 of
+  22), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing,
+  ir, lvs, drc with the kit deck, goals); clocks fails on one pin (open list).
+  `runs/signoff.csv` holds the recorded figures of k2. Run e6 (an older flow and six ECO
+  rounds by hand) gave SIGNOFF PASS.
+- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k2).
+- Slew and capacitance at every corner in both modes (k2; k1's misses came from a load split
+  that left a gate driving its whole wire, mended in commit 367693e).
+- The ECO's detailed route: a route that stops on a pin without an access point (DRT-1231)
+  goes on in a session of its own, and both ECO rounds end at 0 router markers and 0 antenna
+  nets (runs k1 and k2; run h1 had stayed at 4,063 markers).
 - Antennas and the kit's DRC deck (the npc.2 marker of f4 closed by the fill's guards).
-- Scan shift simulation through all sixteen chains of e6's final netlist (16 passed; the
+- Scan shift simulation through all sixteen chains of k2's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
@@ -93,22 +91,24 @@ Closed:
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- The block is not signed off. Run k1, `make signoff` from a clean checkout (commit 6ac31f4 to
-  the detailed route, a42e92f from the ECO), routed to 0 markers and 0 antenna nets in two ECO
-  rounds, each stopped detailed route going on in a session of its own, and its sign-off
-  failed on three checks: setup -0.120 ns on 2 endpoints, slew on 8 pins and capacitance on 3
-  (one o21ai_4 left driving a 600 um wire by the ECO's load split), and a 171 ps clock edge at
-  tt on one register 559 um from its leaf (`runs/k1_fourth_clean_run.rst`). Commit 367693e
-  fixes both in the ECO; run k2 repeats the ECO and later stages with it. Runs g1, g2 and h1
-  stopped earlier (`runs/g1_first_clean_run.rst`, `runs/g2_second_clean_run.rst`,
-  `runs/h1_third_clean_run.rst`), and run g3 found the cause of g2's -7.73 ns in the global
-  route (`runs/g3_route_detours.rst`).
-- core_clk and scan_clk insertion 5.15 and 5.21 ns against 3.5 and 3.0 ns, skew 1.10 and 1.30 ns
-  against 0.6 and 0.5 ns on e6's extraction; run g1's clock stage reads 4.48 and 4.54 ns with
-  0.29 ns of skew on estimates. This target has missed in every run (t1, c2, f1, c3, f4, e2,
-  e3, e5, e6, c4, g1); the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
-- CI time: the CI run of commit f0d4d08 (15 threads) passed in 1,222 s, about the aim of 20
-  minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
+- The block is not signed off. Run k2's sign-off fails one item of the clocks check: the
+  clock edge of `rd_b_rdata[22]_reg`, which the placement put 559 um from its leaf, is 150.78
+  ps at tt against 150 ps (k1: 170.95 ps). The ECO gave that pin a driver of its own beside
+  the leaf, and the rest of the edge is the 559 um wire; commit e16eb00 places such a driver
+  halfway to the pin and has not been run. Run k2 reused run k1's stages up to the detailed
+  route (same files, marked current with `make -t`), so no `make signoff` from an empty build
+  folder of one commit has reached sign-off yet (`runs/k2_fifth_clean_run.rst`).
+- The hand-off views of k2 read back with one miss: sta on `bbf.v` with the fast SPEF and
+  the scan SDC view reads a hold slack of -0.001 ns where sign-off reads +0.014 ns, likely
+  because `bbf.v` leaves out the antenna diodes (`doc/integration.rst`, Views). No release
+  run and no tag, since the block is not signed off.
+- core_clk and scan_clk insertion 5.04 and 5.10 ns against 3.5 and 3.0 ns, skew 0.86 and 1.20 ns
+  against 0.6 and 0.5 ns on k2's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
+  counted); run g1's clock stage reads 4.48 and 4.54 ns with 0.29 ns of skew on estimates.
+  This target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1, k2);
+  the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
+- CI time: the CI run of the last landing (commit 6ac31f4) passed in 1,570 s and that of commit
+  f0d4d08 (15 threads) in 1,222 s, against the aim of 20 minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
   most of it the timing-driven global placement. The routability-driven placement adds to it:
   a dry run of `.ci/run` for commit 7199f70 with an empty environment at 3 threads, beside
   other runs for part of the time, passed in about 36 minutes, 1,193 s of it global placement
