@@ -73,8 +73,7 @@ register's own clock driver took its edge from 170.95 to 150.78 ps, but that dri
 beside the leaf, so the 559 um wire to the register stays on its output. Commit e16eb00 puts
 a register's driver halfway between leaf and pin, which halves each wire; it has not been run.
 Trial t5 (the first ECO round of e16eb00 at 8 threads, in a copy of k1's route-stage
-folder) was stopped in its third antenna round and gave no
-figure.
+folder) was stopped in its third antenna round and gave no figure.
 
 Own checks and views
 --------------------
