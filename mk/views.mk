@@ -5,7 +5,7 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SOURCES = $(addprefix $(BBF_BUILD)/,final.odb final.gds final.v final_physical.v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef)
 VIEWS = $(addprefix $(VIEWS_DIR)/,bbf.gds bbf.lef bbf_slow.lib bbf_fast.lib bbf.v bbf_physical.v \
-  bbf_func.sdc bbf_scan.sdc $(foreach corner,$(VIEW_CORNERS),bbf_$(corner).spef))
+  bbf_func.sdc bbf_scan.sdc bbf_func_fast.sdc bbf_scan_fast.sdc $(foreach corner,$(VIEW_CORNERS),bbf_$(corner).spef))
 VIEWS_SESSION = BBF_SPEF_DIR=$(VIEWS_SPEF_DIR) $(OPENROAD) flow/bbf/views.tcl
 
 .PHONY: views views-check views-check-selftest pin-order layout-png
@@ -32,6 +32,9 @@ $(VIEWS_DIR)/bbf_%.lib: $(VIEWS_RUN)/sources.txt $(BBF_SDC) flow/bbf/views.tcl
 
 $(VIEWS_DIR)/bbf_%.sdc: $(VIEWS_RUN)/sources.txt constraints/bbf_%.sdc flow/bbf/views.tcl
 	BBF_VIEW=$* $(VIEWS_SESSION) > $(VIEWS_RUN)/$*.log 2>&1 || { tail -n 30 $(VIEWS_RUN)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/bbf_%_fast.sdc: $(VIEWS_RUN)/sources.txt constraints/bbf_%.sdc flow/bbf/views.tcl
+	BBF_VIEW=$*_fast $(VIEWS_SESSION) > $(VIEWS_RUN)/$*_fast.log 2>&1 || { tail -n 30 $(VIEWS_RUN)/$*_fast.log; exit 1; }
 
 $(VIEWS_DIR)/bbf_%.spef: $(VIEWS_RUN)/sources.txt
 	mkdir -p $(@D)

@@ -96,7 +96,11 @@ read back, and every port path meets its budget through them at both corners. st
 ``bbf.v`` with the fast SPEF and the scan SDC view read a hold slack of -0.001 ns, where the
 sign-off command read +0.014 ns, so the check failed there and did not reach
 ``bbf_physical.v``. ``bbf.v`` leaves out the antenna diodes, whose input capacitance sign-off
-counts, which is the likely cause; it was not traced further. ``make pin-order``, ``make
+counts, which is the likely cause; it was not traced further. (Traced later: the scan SDC
+view had been written at the slow corner, whose port delays count from another reference
+register than the fast corner's. With an SDC view written at the fast corner, ``make views
+views-check`` on k2 read hold +0.014 ns there and passed, and linked ``bbf_physical.v``.)
+``make pin-order``, ``make
 clock-map`` and ``make layout-png`` ran on k2 (``doc/pin_order.rst``,
 ``doc/clock_reset_map.rst``, the picture below). No release run was made, since the block is
 not signed off: a ``--release`` run started beside the sign-off was stopped once the clocks

@@ -52,11 +52,13 @@ if {[info commands ord::get_db] eq ""} {
 
   set mode $::env(VIEWS_MODE)
   read_spef $views_dir/bbf_$corner_name.spef
+  # Each corner has its own constraints, whose port delays count from its own reference register.
+  set sdc [expr {$corner eq "fast" ? "bbf_${mode}_fast.sdc" : "bbf_$mode.sdc"}]
   sta::redirect_string_begin
-  read_sdc $views_dir/bbf_$mode.sdc
+  read_sdc $views_dir/$sdc
   set warnings [sta::redirect_string_end]
   if {$warnings ne ""} {
-    fail "bbf_$mode.sdc: [string trim $warnings]"
+    fail "$sdc: [string trim $warnings]"
   }
 
   # Tie cells, dummy clock loads and the unused SRAM read port drive nothing, and the SPEF

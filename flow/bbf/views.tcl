@@ -16,12 +16,20 @@ if {$view eq "lef"} {
 }
 
 # ONE CORNER
-# Every view below is timed on the sign-off extraction. The SDC views take the slow corner,
-# where the port budgets bind, and each Liberty view takes its own corner in a session of its
-# own: with both loaded, the fast model takes the clock-to-output of the slow one. The SRAMs
-# are read from the kit's own views, as sign-off reads them, so that the SDC views name their
-# libraries as the top loads them.
-set corner [expr {$view in {slow fast} ? $view : "slow"}]
+# Every view below is timed on the sign-off extraction, and each is written in a session of its
+# own corner: with two corners loaded, a fast view takes the slow corner's delays. The SRAMs are
+# read from the kit's own views, as sign-off reads them, so that the SDC views name their
+# libraries as the top loads them. A view named slow or fast is a timing model; func and scan
+# are a mode's constraints at the slow corner, and func_fast and scan_fast the same at the fast
+# corner.
+if {[regexp {^(func|scan)_fast$} $view -> mode]} {
+  set corner fast
+} elseif {$view in {func scan}} {
+  set mode $view
+  set corner slow
+} else {
+  set corner $view
+}
 set corner_name [dict get $corners $corner]
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner_name.lib
 foreach master $macro_masters {
@@ -32,9 +40,10 @@ read_spef $spef_dir/$corner_name.spef
 set ::clock_tree_built 1
 
 # CONSTRAINTS OF EACH MODE
-# The reference pins of the port delays are those that the slow corner picks.
-if {$view in {func scan}} {
-  read_sdc $root/constraints/bbf_$view.sdc
+# A port delay counts from the clock pin of the register whose arrival is nearest the mean at the
+# corner loaded, and that register differs between the corners, so each corner has its own view.
+if {[info exists mode]} {
+  read_sdc $root/constraints/bbf_$mode.sdc
   report_worst_slack -max
   report_worst_slack -min
   write_sdc -no_timestamp $views_dir/bbf_$view.sdc

@@ -98,10 +98,9 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   halfway to the pin and has not been run. Run k2 reused run k1's stages up to the detailed
   route (same files, marked current with `make -t`), so no `make signoff` from an empty build
   folder of one commit has reached sign-off yet (`runs/k2_fifth_clean_run.rst`).
-- The hand-off views of k2 read back with one miss: sta on `bbf.v` with the fast SPEF and
-  the scan SDC view reads a hold slack of -0.001 ns where sign-off reads +0.014 ns, likely
-  because `bbf.v` leaves out the antenna diodes (`doc/integration.rst`, Views). No release
-  run and no tag, since the block is not signed off.
+- No release run and no tag, since the block is not signed off. The hand-off views of k2
+  read back clean once each mode had an SDC view written at the fast corner too
+  (`doc/integration.rst`, Views).
 - core_clk and scan_clk insertion 5.04 and 5.10 ns against 3.5 and 3.0 ns, skew 0.86 and 1.20 ns
   against 0.6 and 0.5 ns on k2's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
   counted); run g1's clock stage reads 4.48 and 4.54 ns with 0.29 ns of skew on estimates.
