@@ -1,4 +1,5 @@
 CLOCK_MAP_SELFTEST := $(BBF_BUILD)/clock_map_selftest
+CLOCK_MAP_SCRIPTS := scripts/clock_map.tcl scripts/clock_session.tcl
 CLOCK_MAP_RUN = BBF_THREADS=$(CLOCK_THREADS) openroad -no_init -no_splash -exit scripts/clock_map.tcl
 
 .PHONY: clock-map clock-map-selftest
@@ -6,7 +7,7 @@ CLOCK_MAP_RUN = BBF_THREADS=$(CLOCK_THREADS) openroad -no_init -no_splash -exit 
 # CLOCK TABLE OF THE CLOCK AND RESET MAP
 # Written to $(BBF_BUILD)/clock_map.rst, or CLOCK_MAP_REPORT, on the SPEF named by CLOCK_SPEF
 # (sign-off's slow extraction) or else on placement estimates.
-clock-map: $(BBF_BUILD)/final.odb
+clock-map: $(BBF_BUILD)/final.odb $(CLOCK_MAP_SCRIPTS)
 	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_MAP_RUN)
 
 # SELF-TEST
@@ -21,7 +22,7 @@ endef
 
 # Every case must fail: the database and the SPEF are missing, the placed design has no tree,
 # and a copy of the functional SDC puts moda_clk on the carrier A reset port.
-clock-map-selftest: $(BBF_BUILD)/place.odb $(BBF_BUILD)/clock.odb
+clock-map-selftest: $(BBF_BUILD)/place.odb $(BBF_BUILD)/clock.odb $(CLOCK_MAP_SCRIPTS)
 	mkdir -p $(CLOCK_MAP_SELFTEST)
 	sed 's/create_clock -name moda_clk \(.*\) \[get_ports moda_clk\]/create_clock -name moda_clk \1 [get_ports moda_rst_n]/' \
 	  constraints/bbf_func.sdc > $(CLOCK_MAP_SELFTEST)/reset_clock.sdc

@@ -1,6 +1,7 @@
 CLOCK_THREADS := 4
 CLOCK_SPEF ?=
 CLOCK_SELFTEST := $(BBF_BUILD)/clock_selftest
+CLOCK_SCRIPTS := scripts/clock_targets.tcl scripts/clock_session.tcl
 CLOCK_RUN = BBF_THREADS=$(CLOCK_THREADS) openroad -no_init -no_splash -exit scripts/clock_targets.tcl
 
 .PHONY: clock-targets clock-targets-selftest
@@ -8,7 +9,7 @@ CLOCK_RUN = BBF_THREADS=$(CLOCK_THREADS) openroad -no_init -no_splash -exit scri
 # INSERTION, SKEW AND UTILIZATION
 # Without CLOCK_SPEF the parasitics are estimated from placement. Sign-off writes its slow
 # extraction to build/signoff/bbf/parasitics/ss_100C_1v60.spef, which can be given instead.
-clock-targets: $(BBF_BUILD)/final.odb
+clock-targets: $(BBF_BUILD)/final.odb $(CLOCK_SCRIPTS)
 	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_RUN)
 
 # SELF-TEST
@@ -23,7 +24,7 @@ endef
 
 # Every case must fail: the placed design has no tree, the database and the SPEF are missing,
 # and a copy of the functional SDC names the decoder clock decoder_clk.
-clock-targets-selftest: $(BBF_BUILD)/place.odb
+clock-targets-selftest: $(BBF_BUILD)/place.odb $(CLOCK_SCRIPTS)
 	mkdir -p $(CLOCK_SELFTEST)
 	sed -e 's/\bdec_clk\b/decoder_clk/g' -e 's/get_ports decoder_clk/get_ports dec_clk/' \
 	  constraints/bbf_func.sdc > $(CLOCK_SELFTEST)/renamed_clock.sdc

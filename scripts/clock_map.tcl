@@ -1,29 +1,8 @@
 source [file join [file dirname [info script]] .. flow bbf setup.tcl]
+source [file join [file dirname [info script]] clock_session.tcl]
 
-proc setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-
-set database [setting CLOCK_DB $build_dir/final.odb]
-set spef [setting CLOCK_SPEF ""]
 set report_file [setting CLOCK_MAP_REPORT $build_dir/clock_map.rst]
-set mode_sdc [dict create \
-  func [setting CLOCK_SDC_FUNC $root/constraints/bbf_func.sdc] \
-  scan [setting CLOCK_SDC_SCAN $root/constraints/bbf_scan.sdc]]
 set data_prefix [file rootname $report_file]
-
-# TARGETS
-# Mode, insertion limit and skew limit in ns, at ss with the SDC derates
-set targets {
-  core_clk {func 3.5 0.6}
-  dec_clk {func 3.0 0.5}
-  moda_clk {func 3.0 0.5}
-  modb_clk {func 3.0 0.5}
-  scan_clk {scan 3.0 0.5}
-}
 
 # ROWS
 # Clock, tree and the row's name in the table
@@ -45,45 +24,6 @@ set gate_trees {
 }
 
 # MODE SESSION
-# The arrivals are taken exactly as scripts/clock_targets.tcl takes them, and the pins of the
-# latest path come back with them.
-proc source_rise_arrivals {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set early ""
-  set late ""
-  set late_pins {}
-  foreach transition {rise fall} {
-    foreach side {min max} {
-      set paths [$vertex path_iterator $transition $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\d+ \S+ [\^v](min|max) (\S+) ([\^v]) \(clock (\w+)\)} [$path tag] -> tag_side tag_clock source_edge kind]} {
-          error "unparsed tag at [get_full_name $pin]: [$path tag]"
-        }
-        if {$tag_clock ne $clock || $source_edge ne "^"} {
-          continue
-        }
-        if {$kind ne "prop"} {
-          error "$clock is not propagated at [get_full_name $pin]"
-        }
-        set time [expr {1e9 * [$path arrival]}]
-        if {$tag_side eq "min" && ($early eq "" || $time < $early)} {
-          set early $time
-        }
-        if {$tag_side eq "max" && ($late eq "" || $time > $late)} {
-          set late $time
-          set late_pins [$path pins]
-        }
-      }
-      $paths finish
-    }
-  }
-  if {$early eq "" || $late eq ""} {
-    error "no arrival of the $clock rise edge at [get_full_name $pin]"
-  }
-  return [list $early $late $late_pins]
-}
-
 # Sink count, unbuffered sinks, fewest and most cells, earliest and latest late arrival
 proc add_sink {name cells late buffered} {
   if {![dict exists $::trees $name]} {
@@ -97,64 +37,7 @@ proc add_sink {name cells late buffered} {
 
 if {[info exists ::env(CLOCK_MAP_MODE)]} {
   set mode $::env(CLOCK_MAP_MODE)
-  set corners [list slow [dict get $corners slow]]
-  read_technology
-  read_corners
-  read_db $database
-
-  set ::clock_tree_built 1
-  read_sdc [dict get $mode_sdc $mode]
-  set_propagated_clock [all_clocks]
-
-  # PARASITICS
-  if {$spef eq ""} {
-    source $root/flow/bbf/rc.tcl
-    estimate_parasitics -placement
-  } else {
-    # A flat extraction can name its divider other than the slash, so it is taken from the header.
-    set divider /
-    set channel [open $spef]
-    while {[gets $channel line] >= 0 && ![string match "*D_NET*" $line]} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-        break
-      }
-    }
-    close $channel
-    sta::set_path_divider $divider
-    read_spef $spef
-    sta::set_path_divider /
-  }
-
-  # TIMING
-  sta::worst_slack_cmd max
-
-  # CLOCK NET PARASITICS
-  # Tie cells, port nets and the unloaded balance cells of the tree may go without parasitics, but no
-  # loaded driver on a clock net may.
-  if {$spef ne ""} {
-    tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
-    set annotation_lines [split [string trim $annotation] "\n"]
-    set unannotated -1
-    set partial -1
-    regexp {^Found (\d+) unannotated drivers} [lindex $annotation_lines 0] -> unannotated
-    regexp {^Found (\d+) partially unannotated drivers} [lindex $annotation_lines $unannotated+1] -> partial
-    if {$unannotated < 0 || $partial < 0 || [llength $annotation_lines] != $unannotated + $partial + 2} {
-      error "unparsed annotation report: [lindex $annotation_lines 0]"
-    }
-    set bare_clock_drivers {}
-    foreach name [concat [lrange $annotation_lines 1 $unannotated] [lrange $annotation_lines $unannotated+2 end]] {
-      set pin [get_pins -quiet [string trim $name]]
-      if {$pin ne "" && ([$pin net] eq "NULL" || [llength [get_pins -of_objects [$pin net]]] < 2)} {
-        continue
-      }
-      if {$pin eq "" || [sta::is_clock $pin]} {
-        lappend bare_clock_drivers [string trim $name]
-      }
-    }
-    if {[llength $bare_clock_drivers] > 0} {
-      error "[llength $bare_clock_drivers] clock drivers have no parasitics in $spef: [lrange $bare_clock_drivers 0 4]"
-    }
-  }
+  load_mode $mode
 
   # CARRIER GATES
   set block [ord::get_db_block]
@@ -242,19 +125,7 @@ if {[info exists ::env(CLOCK_MAP_MODE)]} {
 }
 
 # INPUTS
-set errors {}
-set file_names [list $database {*}[dict values $mode_sdc]]
-if {$spef ne ""} {
-  lappend file_names $spef
-}
-foreach master $macro_masters {
-  lappend file_names $build_dir/macros/${master}_slow.lib $build_dir/macros/$master.lef
-}
-foreach name $file_names {
-  if {![file isfile $name]} {
-    lappend errors "ERROR $name not found"
-  }
-}
+set errors [missing_inputs]
 
 proc write_report {lines} {
   set lines [concat $lines $::errors]
@@ -281,12 +152,7 @@ foreach mode [dict keys $mode_sdc] {
   set data $data_prefix.$mode.txt
   set log $data_prefix.$mode.log
   file delete $data
-  # Each mode is timed in an openroad session of its own, because the sign-off SDC procedures
-  # refuse to replace an input delay that has a reference pin, so a second mode can't be read on
-  # top of the first.
-  set ::env(CLOCK_MAP_MODE) $mode
-  set status [catch {exec openroad -no_init -no_splash -exit [info script] >& $log}]
-  unset ::env(CLOCK_MAP_MODE)
+  set status [run_mode [info script] CLOCK_MAP_MODE $mode $log]
   if {$status != 0 || ![file isfile $data]} {
     set reason "see $log"
     if {[file isfile $log] && [regexp -line {^Error: \S+ \d+ (.*)$} [exec cat $log] -> message]} {
