@@ -8,7 +8,7 @@ CLOCK_RUN = BBF_THREADS=$(CLOCK_THREADS) openroad -no_init -no_splash -exit scri
 
 # INSERTION, SKEW AND UTILIZATION
 # Without CLOCK_SPEF the parasitics are estimated from placement. Sign-off writes its slow
-# extraction to build/signoff/bbf/parasitics/ss_100C_1v60.spef, which can be given instead.
+# extraction to build/bbf/signoff/parasitics/ss_100C_1v60.spef, which can be given instead.
 clock-targets: $(BBF_BUILD)/final.odb $(CLOCK_SCRIPTS)
 	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_RUN)
 
