@@ -8,10 +8,12 @@ two modulators on its east edge. Each port's clock and reset enter beside its po
 behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
 drawn in the Korimako-BBF clock and reset map.
 
-The figures below are from run k2 (commit 367693e), the latest routed database. Its sign-off
-failed on one register's clock edge at typical (150.78 ps against 150 ps), and the insertion
-and skew targets of ``core_clk`` and ``scan_clk`` are still missed, so the block is not signed
-off and these views are for early integration only.
+The figures below are from the release build, run k3 (commit 63d2a89, tag ``v1.0``), where a
+section names k3; sections that name run k2 were not measured again on k3, and k3's sign-off
+gives the same IR drop (15.1 mV on ``VDD``, 15.3 mV on ``VSS``), power (180.6 mW) and mean
+clock arrivals as those sections quote. k3's sign-off passes (SIGNOFF PASS), while the
+project's own insertion and skew targets of ``core_clk`` and ``scan_clk`` are still missed,
+so the top must budget the latencies given below.
 
 
 Views
@@ -50,21 +52,21 @@ a hold slack of -0.001 ns on ``cara_error``, where sign-off, with the fast corne
 reference register, reads +0.014 ns. The reasons for the exceptions stand only in the
 project's own constraints. The pin order is listed pin by pin in the Korimako-BBF pin order.
 
-``make views-check`` reads the views back as the top would, and did so on run k2:
+``make views-check`` reads the views back as the top would, and did so on run k3:
 
 - openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
-  its clock tree paths, 1.535, 1.583 and 1.703 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  its clock tree paths, 1.535, 1.583 and 1.719 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
 - sta reads ``bbf.v`` with the slow and fast SPEF and the SDC view of each mode at that
-  corner. Every net with a load is annotated. The worst slacks are setup 0.173 and hold
-  0.192 ns at ss, 4.710 and 0.031 ns at ff in ``func``, 15.000 and 0.359 ns at ss, 17.260 and
-  0.014 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff is an
-  SRAM read path and an estimate. sta also links ``bbf_physical.v`` (441,363 cells, 225 ports
+  corner. Every net with a load is annotated. The worst slacks are setup 0.018 and hold
+  0.189 ns at ss, 4.710 and 0.030 ns at ff in ``func``, 14.999 and 0.376 ns at ss, 17.259 and
+  0.015 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff is an
+  SRAM read path and an estimate. sta also links ``bbf_physical.v`` (441,370 cells, 225 ports
   with ``VDD`` and ``VSS``), in which only fill and tap cells have no timing view.
 - The GDS has the single top cell ``bbf``, of the abstract's size.
 
-Worst port slack of each group in ns, through the model of run k2 (the sign-off command's slack
+Worst port slack of each group in ns, through the model of run k3 (the sign-off command's slack
 check, which times every port path flat, passed at every corner):
 
 ==============  ======  ========  ========
@@ -72,10 +74,10 @@ Ports           Budget  Setup ss  Hold ff
 ==============  ======  ========  ========
 ``ing_*`` in    7.5     3.210     0.206
 ``ing_*`` out   7.5     5.908     0.628
-``cara_*`` in   7.0     3.012     0.438
+``cara_*`` in   7.0     3.025     0.438
 ``cara_*`` out  8.0     3.114     0.257
-``carb_*`` in   7.0     3.380     0.320
-``carb_*`` out  8.0     4.262     0.234
+``carb_*`` in   7.0     3.362     0.327
+``carb_*`` out  8.0     4.240     0.228
 ==============  ======  ========  ========
 
 Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's

@@ -39,6 +39,14 @@ workload run printed::
    BENCH PASS
 
 
+The sign-off run of the release build k3 (commit 63d2a89, ``make signoff``) printed the same
+lines and figures in its ``workload`` run, and the same first-edge, restart and reopen lines in
+``reset_dec``, ``reset_core`` and ``reset_carrier``; its gate-level simulation ran the workload
+on the synthesized and final netlists from three random starts and from all ones, and each of
+the eight runs printed the same figure lines as the RTL. The figures below therefore stand for
+k3 as well.
+
+
 Results
 -------
 

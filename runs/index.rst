@@ -328,3 +328,14 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 848,953
      - k2_fifth_clean_run.rst
+   * - k3
+     - 63d2a89, from an empty build folder
+     - make signoff and --release: SIGNOFF PASS (29 and 30 checks); clock_targets missed
+       (listed)
+     - +0.018 (sign-off)
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 774,778
+     - k3_release_run.rst

@@ -9,17 +9,17 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run k2](runs/k2_route.png)
+![Routed design, run k3](runs/k3_route.png)
 
-The figures below come from run k2 (`runs/k2_fifth_clean_run.rst`): `make signoff` at commit
-367693e in a copy of run k1's build folder, whose stages up to the detailed route were built
-by `make signoff` from a clean checkout (`runs/k1_fourth_clean_run.rst`, commit 6ac31f4 to the
-detailed route, whose files those stages read are the same at 367693e). Its sign-off, `signoff
-run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF FAIL** with 28 checks passed and one
-failed: the clock edge of one register, `rd_b_rdata[22]_reg`, is 150.78 ps at tt against 150.
-**The block is not signed off.** The project's own clock measurement also misses insertion
-and skew on core_clk and scan_clk, which stands in `signoff/pending` with its figures and
-cause. Commit e16eb00 mends the clock edge in the ECO and has not been run.
+The figures below come from the release build, run k3 (`runs/k3_release_run.rst`): one `make
+signoff` at commit 63d2a89 (tag `v1.0`) from a clean checkout and an empty build folder, 3 h
+54 min on 12 threads. Its sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave
+**SIGNOFF PASS** with 29 checks passed, and `signoff run signoff/bbf.toml --release` on the
+same build gave SIGNOFF PASS with 30. Of the project's own scripts, scan_shift and xcheck pass
+and clock_targets misses insertion and skew on core_clk and scan_clk, which stands in
+`signoff/pending` with its figures and cause. The project counts the block as signed off only
+when its own scripts pass too, so **the block is not signed off on that one target**; the
+hand-off views and the tag come from this build all the same.
 
 The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
 port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
@@ -35,24 +35,24 @@ estimates, as are the paths that touch an SRAM.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.173 ns at ss (k1: -0.120 ns on 2 endpoints) | k2, sign-off |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | k2 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k2 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met | k2 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.014 ns at ff in scan | k2 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k2 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k2 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k2 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.86 ns, dec 0.15, moda 0.09, modb 0.07, scan_clk 1.20 ns (extracted, ss, `scripts/clock_targets.tcl`) | k2 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 5.04 ns, dec 1.92, moda 1.94, modb 2.05, scan_clk 5.10 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`) | k2 |
-| Clock-pin edge | 150 ps at tt | 150.78 ps on `rd_b_rdata[22]_reg/CLK`, every other pin under 150 (k1: 170.95 ps) | k2 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | k2 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k1: slew over on 8 pins, capacitance on 3) | k2 |
-| Starting utilization | 45% | 45.06% with taps before placement, 47.49% routed | k2 |
-| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k2 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k2 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.84% on VDD, 0.85% on VSS (estimate; 181 mW in all, estimate) | k2 |
-| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k2 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.018 ns at ss (k2: +0.173 ns) | k3, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k3 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k3 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k3 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.015 ns at ff in scan | k3 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k3 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k3 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k3 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.94 ns, dec 0.15, moda 0.09, modb 0.10, scan_clk 1.28 ns (extracted, ss, `scripts/clock_targets.tcl`; k2: 0.86 and 1.20) | k3 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 5.12 ns, dec 1.92, moda 1.94, modb 2.08, scan_clk 5.18 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k2: 5.04 and 5.10) | k3 |
+| Clock-pin edge | 150 ps at tt | met: 112.86 ps at worst (k2: 150.78 ps, k1: 170.95 ps) | k3 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k3 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k1: slew over on 8 pins, capacitance on 3) | k3 |
+| Starting utilization | 45% | 45.06% with taps before placement, 47.49% routed | k3 |
+| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k3 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k3 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.84% on VDD, 0.85% on VSS (estimate; 180.6 mW in all, estimate) | k3 |
+| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k3 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
 | Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
@@ -70,43 +70,40 @@ Closed:
   coverage 99.1% of lines and 97.1% of branches (all in CI).
 - Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
   clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
-- Sign-off of run k2: 28 of 29 judged checks pass (lock, design, size, structure, bench,
-  coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (22 of
-  22), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing,
-  ir, lvs, drc with the kit deck, goals); clocks fails on one pin (open list).
-  `runs/signoff.csv` holds the recorded figures of k2. Run e6 (an older flow and six ECO
-  rounds by hand) gave SIGNOFF PASS.
-- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k2).
-- Slew and capacitance at every corner in both modes (k2; k1's misses came from a load split
+- Sign-off of the release build k3 (commit 63d2a89, one `make signoff` from an empty build
+  folder): SIGNOFF PASS, 29 checks (lock, design, size, structure, bench, coverage, equiv,
+  crossings, grid, antenna, parasitics, electrical, slack, gatesim (22 of 22), macros,
+  corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing, ir, lvs,
+  drc with the kit deck, clocks, goals), and `--release` on the same build SIGNOFF PASS with
+  30. `runs/signoff.csv` holds the recorded figures of k3.
+- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k3).
+- Slew, capacitance and the clock-pin edge at every corner in both modes (k3; k1's misses came from a load split
   that left a gate driving its whole wire, mended in commit 367693e).
 - The ECO's detailed route: a route that stops on a pin without an access point (DRT-1231)
   goes on in a session of its own, and both ECO rounds end at 0 router markers and 0 antenna
-  nets (runs k1 and k2; run h1 had stayed at 4,063 markers).
+  nets (runs k1, k2 and k3; run h1 had stayed at 4,063 markers).
 - Antennas and the kit's DRC deck (the npc.2 marker of f4 closed by the fill's guards).
-- Scan shift simulation through all sixteen chains of k2's final netlist (16 passed; the
+- Scan shift simulation through all sixteen chains of k3's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - Clock skew and insertion of dec_clk, moda_clk and modb_clk.
+- Hand-off views of k3 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
+  and ff, both netlists, SPEF at ss, tt and ff, each mode's SDC at ss and at ff. `make
+  views-check` read them back and passed (`doc/integration.rst`, Views); pin order and clock
+  map written from k3.
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- The block is not signed off. Run k2's sign-off fails one item of the clocks check: the
-  clock edge of `rd_b_rdata[22]_reg`, which the placement put 559 um from its leaf, is 150.78
-  ps at tt against 150 ps (k1: 170.95 ps). The ECO gave that pin a driver of its own beside
-  the leaf, and the rest of the edge is the 559 um wire; commit e16eb00 places such a driver
-  halfway to the pin and has not been run. Run k2 reused run k1's stages up to the detailed
-  route (same files, marked current with `make -t`), so no `make signoff` from an empty build
-  folder of one commit has reached sign-off yet (`runs/k2_fifth_clean_run.rst`).
-- No release run and no tag, since the block is not signed off. The hand-off views of k2
-  read back clean once each mode had an SDC view written at the fast corner too
-  (`doc/integration.rst`, Views).
-- core_clk and scan_clk insertion 5.04 and 5.10 ns against 3.5 and 3.0 ns, skew 0.86 and 1.20 ns
-  against 0.6 and 0.5 ns on k2's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
+- The block is not signed off on the project's own clock target (below), although the
+  sign-off command passes; tag `v1.0` marks the release build all the same, as planned for a
+  target still missed after three well-founded attempts.
+- core_clk and scan_clk insertion 5.12 and 5.18 ns against 3.5 and 3.0 ns, skew 0.94 and 1.28 ns
+  against 0.6 and 0.5 ns on k3's extraction (best 5.04 and 5.10 ns in k2) (`scripts/clock_targets.tcl`, SRAM clock pins
   counted); run g1's clock stage reads 4.48 and 4.54 ns with 0.29 ns of skew on estimates.
-  This target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1, k2);
+  This target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1, k2, k3);
   the budget in `doc/spec.rst` (Timing budgets) and run c4 give the cause.
-- CI time: the CI run of the last landing (commit 6ac31f4) passed in 1,570 s and that of commit
+- CI time: the CI run of the last landing (commit 63d2a89) passed in 1,631 s and that of commit
   f0d4d08 (15 threads) in 1,222 s, against the aim of 20 minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
   most of it the timing-driven global placement. The routability-driven placement adds to it:
   a dry run of `.ci/run` for commit 7199f70 with an empty environment at 3 threads, beside
