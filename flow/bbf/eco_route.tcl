@@ -186,8 +186,24 @@ proc route_round {step} {
     set antenna_nets [antenna_check]
   }
 
+  # The functional session has read the earlier extraction back, and after its antenna rounds
+  # the incremental global route refused to start on that state (EST-0104, first round of run
+  # k5). The buffers are placed on estimates from placement, as before the read-back. Should
+  # the global route still refuse, the database is saved and the buffers are placed in a
+  # session of its own, which reads no parasitics.
   if {$step ne "buffers" && $antenna_nets > 0} {
-    global_route -start_incremental -allow_congestion
+    estimate_parasitics -placement
+    if {[catch {global_route -start_incremental -allow_congestion} message]} {
+      if {$::env(BBF_ECO_MODE) eq "route"} {
+        error "antenna buffers: the incremental global route did not start: $message"
+      }
+      puts "antenna buffers: the incremental global route did not start ($message), database saved as ${::eco_stage}_retry"
+      set output [open $::build_dir/${::eco_stage}_retry.txt w]
+      puts $output [list "antenna 3" $::stops]
+      close $output
+      write_db $::build_dir/${::eco_stage}_retry.odb
+      exit 3
+    }
     set movable [dict create]
     foreach pin [antenna_pins $::build_dir/${::eco_stage}_antennas.rpt] {
       set load [get_pins $pin]
