@@ -365,9 +365,23 @@ proc repeater_chain {pins origin target reach buffer_cell} {
   return $stages
 }
 
+# The next stronger drive of a logic cell, up to _4, or nothing
+proc stronger_master {name} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> base drive]} {
+    return ""
+  }
+  foreach candidate {2 4} {
+    if {$candidate > $drive && [get_lib_cells -quiet */${base}_$candidate] ne ""} {
+      return ${base}_$candidate
+    }
+  }
+  return ""
+}
+
 proc split_loads {slew_limit share buffer_cell reach} {
   set ::repeaters 0
   set ::size_up {}
+  set stronger {}
   set count 0
   set over_cap [dict create]
   foreach pin [violators max_capacitance 0.05] {
@@ -439,13 +453,27 @@ proc split_loads {slew_limit share buffer_cell reach} {
     insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location $origin \
       -buffer_name "load_split_$count" -net_name "load_split_net_$count"
     incr count
+
+    # The driver keeps the wire to its near half, so one over the capacitance limit is also
+    # sized up. In run k6, _55830_ (nand2_1) was split in both rounds and still read 94.25 fF
+    # at sign-off against its limit of 93.39.
+    if {[dict exists $over_cap [get_full_name $driver]]} {
+      set master [stronger_master [get_property $cell ref_name]]
+      if {$master ne ""} {
+        puts "size up: [get_full_name $cell], [get_property $cell ref_name] to $master"
+        lappend stronger $cell $master
+      }
+    }
   }
 
   # Sized after the splits: a cell replaced among them stopped the next insertion (EST-0104)
   foreach cell $::size_up {
     replace_cell $cell sky130_fd_sc_hd__buf_16
   }
-  return "$count split, $::repeaters repeaters, [llength $::size_up] sized up"
+  foreach {cell master} $stronger {
+    replace_cell $cell $master
+  }
+  return "$count split, $::repeaters repeaters, [expr {[llength $::size_up] + [llength $stronger] / 2}] sized up"
 }
 
 set split_leaves {}
