@@ -246,7 +246,15 @@ proc halve_group {points members size pin_pf} {
   foreach i $members {
     set load [expr {$load + [manhattan $centre [lindex $points $i]] * $::clock_wire_pf_per_um / [[ord::get_db_block] getDbUnitsPerMicron]}]
   }
-  if {$count == 1 || ($count <= $size && $load <= $::tap_load_pf)} {
+  set straddles 0
+  set tap_point [free_point {*}$centre]
+  foreach i $members {
+    if {[path_blocked $tap_point [lindex $points $i]]} {
+      set straddles 1
+      break
+    }
+  }
+  if {$count == 1 || ($count <= $size && $load <= $::tap_load_pf && !$straddles)} {
     return [list $members]
   }
   set xs [lsort -integer [lmap i $members {lindex $points $i 0}]]
@@ -291,6 +299,32 @@ proc free_point {x y} {
   set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
   set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
   return [list $x $y]
+}
+
+# First macro that a straight wire between two points passes through, or an empty string
+proc segment_blocked {x0 y0 x1 y1} {
+  free_point $x0 $y0
+  foreach box $::macro_boxes {
+    if {$y0 == $y1 && $y0 > [$box yMin] && $y0 < [$box yMax] \
+        && max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]} {
+      return $box
+    }
+    if {$x0 == $x1 && $x0 > [$box xMin] && $x0 < [$box xMax] \
+        && max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Whether both L-shaped wires between two points pass through a macro, as when a group of
+# loads lies on two sides of a bank
+proc path_blocked {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set across_first [expr {[segment_blocked $ax $ay $bx $ay] ne "" || [segment_blocked $bx $ay $bx $by] ne ""}]
+  set upright_first [expr {[segment_blocked $ax $ay $ax $by] ne "" || [segment_blocked $ax $by $bx $by] ne ""}]
+  return [expr {$across_first && $upright_first}]
 }
 
 proc place_cell {master name location} {
@@ -386,6 +420,47 @@ proc build_distribution {source_net source taps name} {
     }
     lassign [lindex $nodes $attach 0] ax ay
     lappend nodes [list [list $x $y] $attach $t [expr {[lindex $nodes $attach 3] + abs($x - $ax) + abs($y - $ay)}]]
+  }
+
+  # Edges around the macros
+  # An edge runs across from its child and then up or down to its parent. Where either leg
+  # would cross a macro, which the router must go round, a corner is added beside the macro
+  # so that the repeaters below are spaced on the wire that will be drawn.
+  # Branch points that the tree put on a macro move off it first.
+  set clearance [expr {round($::macro_clearance * $units)}]
+  for {set n 1} {$n < [llength $nodes]} {incr n} {
+    lset nodes $n 0 [free_point {*}[lindex $nodes $n 0]]
+  }
+  set corners 0
+  set first_corner [llength $nodes]
+  for {set n 1} {$n < [llength $nodes]} {incr n} {
+    if {$corners > 2 * $first_corner} {
+      error "$name: no way round the macros after $corners corners"
+    }
+    for {set step 0} {$step < 4} {incr step} {
+      lassign [lindex $nodes $n] location parent
+      lassign $location cx cy
+      lassign [lindex $nodes $parent 0] px py
+      set box [segment_blocked $cx $cy $px $cy]
+      if {$box ne ""} {
+        set below [expr {[$box yMin] - $clearance}]
+        set above [expr {[$box yMax] + $clearance}]
+        set y [expr {abs($cy - $below) + abs($py - $below) <= abs($cy - $above) + abs($py - $above) ? $below : $above}]
+        set corner [list $cx $y]
+      } else {
+        set box [segment_blocked $px $cy $px $py]
+        if {$box eq ""} {
+          break
+        }
+        set left [expr {[$box xMin] - $clearance}]
+        set right [expr {[$box xMax] + $clearance}]
+        set x [expr {abs($cx - $left) + abs($px - $left) <= abs($cx - $right) + abs($px - $right) ? $left : $right}]
+        set corner [list $x $py]
+      }
+      lappend nodes [list $corner $parent -1 [expr {[lindex $nodes $parent 3] + [manhattan $corner [list $px $py]]}]]
+      lset nodes $n 1 [expr {[llength $nodes] - 1}]
+      incr corners
+    }
   }
 
   # Repeaters
@@ -508,8 +583,8 @@ proc build_distribution {source_net source taps name} {
   }
   [[lindex $driver_cells $root] findITerm A] connect $source_net
   set depth [tcl::mathfunc::max {*}$inversions]
-  puts [format "%s: %d taps and gate copies, %d inverters, at most %d on a path" \
-    $name [llength $taps] [llength $drivers] $depth]
+  puts [format "%s: %d taps and gate copies, %d inverters, at most %d on a path, %d corners round macros" \
+    $name [llength $taps] [llength $drivers] $depth $corners]
 }
 
 proc manhattan {a b} {
@@ -678,7 +753,7 @@ foreach leaves $leaf_sets gate [concat [list ""] [lmap {pin net} $gates {$pin ge
   }
   set taps {}
   foreach group [balanced_groups $points $tap_fanout [expr {$gate eq "" ? $buffer_pf : $copy_pf}]] {
-    lappend taps [list [centroid [lmap i $group {lindex $points $i}]] [lmap i $group {lindex $inputs $i}] $inverter_pf]
+    lappend taps [list [free_point {*}[centroid [lmap i $group {lindex $points $i}]]] [lmap i $group {lindex $inputs $i}] $inverter_pf]
   }
   set name [expr {$gate eq "" ? "${core_port}_tree" : "[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_tree"}]
   build_distribution $core_root_net [list $mux_x $mux_y] $taps $name
