@@ -1183,6 +1183,14 @@ the estimate draws straight across bank 2 of the north row, and the rest is
 out. The balance cells on the latest leaf had been chosen on the estimate, so
 the extraction's latest sink was a delayed leaf, not the farthest one.
 
+The structure of release 1.1 has a larger gap, 0.66 ns on the latest core path
+of run k5 (4.87 against 4.21 ns), over the margin. Its taps were grouped on
+distance alone, so a tap could drive gate copies on both sides of a bank, and
+28 trunk and tap nets had a driver and a load between which every L-shaped
+wire crosses a macro. Two such nets over bank 1 read 2.6 times their estimated
+wire capacitance. Run c6 keeps groups and edges off the macros, with corners
+beside them, and cut the gap on the same placement to 0.18 ns.
+
 The trunk budget is still the whole problem. ``core_clk`` needs the gated
 trunk within 1.40 ns, 0.41 ns per mm over 3.4 mm, which is close to a repeated
 line with four or five stages. ``scan_clk`` through the gated trees leaves
