@@ -8,7 +8,7 @@ that passes ``scan_clk`` while ``scan_mode`` is 1. No clock pin has a buffer of 
 Clocks
 ------
 
-The figures are run k3's at ss, on the sign-off extraction with the SDC derates, for the rising
+The figures are run k7's at ss, on the sign-off extraction with the SDC derates, for the rising
 edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew its
 width. Cells are counted from the pin to the register. The register counts leave out the 18
 SRAM clock pins, which the project's clock measurement (``scripts/clock_targets.tcl``) counts as
@@ -18,26 +18,27 @@ table is written by ``scripts/clock_map.tcl`` (``make clock-map``).
 =================  =============  =========  =======  ============  =========  ===============
 Tree               Pin (um)       Registers  Cells    Arrival (ns)  Skew (ns)  Target (ns)
 =================  =============  =========  =======  ============  =========  ===============
-core_clk, ungated  south, x 2198  5,510      9 to 15  4.35 to 5.12  0.77
-core_clk, gate A                  2,667      9 to 13  4.18 to 4.75  0.58
-core_clk, gate B                  2,667      8 to 12  4.24 to 4.70  0.46
-core_clk, all                     10,844     8 to 15  4.18 to 5.12  0.94       3.5, 0.6 (miss)
-dec_clk            west, y 849    934        4        1.77 to 1.92  0.15       3.0, 0.5
-moda_clk           east, y 1583   168        5        1.85 to 1.94  0.09       3.0, 0.5
-modb_clk           east, y 883    168        5        1.98 to 2.08  0.10       3.0, 0.5
-scan_clk, all      south, x 2207  12,114     8 to 15  3.90 to 5.18  1.28       3.0, 0.5 (miss)
+core_clk, ungated  south, x 2198  5,510      8 to 13  3.91 to 4.71  0.80
+core_clk, gate A                  2,667      9 to 12  3.90 to 4.22  0.31
+core_clk, gate B                  2,667      9 to 12  3.91 to 4.88  0.96
+core_clk, all                     10,844     8 to 13  3.90 to 4.88  0.97       3.5, 0.6 (miss)
+dec_clk            west, y 849    934        4        1.83 to 1.91  0.07       3.0, 0.5
+moda_clk           east, y 1583   168        5        1.84 to 1.94  0.10       3.0, 0.5
+modb_clk           east, y 883    168        5        1.99 to 2.10  0.12       3.0, 0.5
+scan_clk, all      south, x 2207  12,114     7 to 13  3.60 to 4.94  1.34       3.0, 0.5 (miss)
 =================  =============  =========  =======  ============  =========  ===============
 
-The SRAM clock pins, left out of the register counts, see 4.47 to 5.11 ns on ``core_clk`` and
-4.53 to 5.18 ns on ``scan_clk``.
+The SRAM clock pins, left out of the register counts, see 3.95 to 4.60 ns on ``core_clk`` and
+4.01 to 4.67 ns on ``scan_clk``.
 
 - dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees behind the mux.
-- core_clk: the mux, and each carrier core's gate beside it (``bbf_clock_gate``, sdlclkp_4,
-  closed while its carrier is stopped and idle), drive a clkinv_16 trunk and taps over clkbuf_16
-  leaves, with 1,497 delay cells on leaf inputs. The 18 SRAM clock pins are on ungated
-  leaves. SRAM and register clock pins over 200 um from their leaf have a copy of the leaf
-  on the leaf's input (seven SRAM pins and two registers in run k3): an SRAM pin's copy stands
-  beside the leaf, a register's halfway between the leaf and its pin.
+- core_clk: the mux drives three clkinv_16 trunks, one for the ungated registers and one for
+  each carrier core. A carrier's gate (``bbf_clock_gate``, sdlclkp_4, closed while its carrier
+  is stopped and idle) is copied beside each of its clkbuf_16 leaves, 239 copies for carrier A
+  and 290 for carrier B, each with the gate's enable and ``scan_en``. Taps group leaves and
+  copies, and 1,840 balance cells sit on leaf inputs. Each of the 18 SRAM clock pins has an
+  ungated clkbuf_16 leaf of its own beside it. The ECO gives a register clock pin over 200 um
+  from its leaf a copy of the leaf on the leaf's input, halfway between the leaf and the pin.
 - scan_clk: besides its direct input to the core mux, a branch buffer, a repeater and one delay
   cell after its pin buffer feed each other mux.
 

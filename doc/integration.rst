@@ -8,10 +8,8 @@ two modulators on its east edge. Each port's clock and reset enter beside its po
 behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
 drawn in the Korimako-BBF clock and reset map.
 
-The figures below are from the release build, run k3 (commit 63d2a89, tag ``v1.0``), where a
-section names k3; sections that name run k2 were not measured again on k3, and k3's sign-off
-gives the same IR drop (15.1 mV on ``VDD``, 15.3 mV on ``VSS``), power (180.6 mW) and mean
-clock arrivals as those sections quote. k3's sign-off passes (SIGNOFF PASS), while the
+The figures below are from the release build, run k7 (commit ad4b5f0, tag ``v1.1``), and
+every section was measured again on it. k7's sign-off passes (SIGNOFF PASS), while the
 project's own insertion and skew targets of ``core_clk`` and ``scan_clk`` are still missed,
 so the top must budget the latencies given below.
 
@@ -52,32 +50,32 @@ a hold slack of -0.001 ns on ``cara_error``, where sign-off, with the fast corne
 reference register, reads +0.014 ns. The reasons for the exceptions stand only in the
 project's own constraints. The pin order is listed pin by pin in the Korimako-BBF pin order.
 
-``make views-check`` reads the views back as the top would, and did so on run k3:
+``make views-check`` reads the views back as the top would, and did so on run k7:
 
 - openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
-  its clock tree paths, 1.535, 1.583 and 1.719 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  its clock tree paths, 1.563, 1.579 and 1.727 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
 - sta reads ``bbf.v`` with the slow and fast SPEF and the SDC view of each mode at that
-  corner. Every net with a load is annotated. The worst slacks are setup 0.018 and hold
-  0.189 ns at ss, 4.710 and 0.030 ns at ff in ``func``, 14.999 and 0.376 ns at ss, 17.259 and
-  0.015 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff is an
-  SRAM read path and an estimate. sta also links ``bbf_physical.v`` (441,370 cells, 225 ports
+  corner. Every net with a load is annotated. The worst slacks are setup 0.083 and hold
+  0.258 ns at ss, 4.602 and 0.031 ns at ff in ``func``, 14.884 and 0.307 ns at ss, 17.151 and
+  0.031 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff is an
+  SRAM read path and an estimate. sta also links ``bbf_physical.v`` (440,908 cells, 225 ports
   with ``VDD`` and ``VSS``), in which only fill and tap cells have no timing view.
 - The GDS has the single top cell ``bbf``, of the abstract's size.
 
-Worst port slack of each group in ns, through the model of run k3 (the sign-off command's slack
+Worst port slack of each group in ns, through the model of run k7 (the sign-off command's slack
 check, which times every port path flat, passed at every corner):
 
 ==============  ======  ========  ========
 Ports           Budget  Setup ss  Hold ff
 ==============  ======  ========  ========
-``ing_*`` in    7.5     3.210     0.206
-``ing_*`` out   7.5     5.908     0.628
-``cara_*`` in   7.0     3.025     0.438
-``cara_*`` out  8.0     3.114     0.257
-``carb_*`` in   7.0     3.362     0.327
-``carb_*`` out  8.0     4.240     0.228
+``ing_*`` in    7.5     3.153     0.223
+``ing_*`` out   7.5     5.909     0.632
+``cara_*`` in   7.0     3.057     0.419
+``cara_*`` out  8.0     3.140     0.223
+``carb_*`` in   7.0     3.420     0.325
+``carb_*`` out  8.0     4.212     0.227
 ==============  ======  ========  ========
 
 Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's
@@ -97,7 +95,7 @@ Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east ed
 dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
 the west edge). The south edge runs from west to east in the order of the table. Spans run
 between pin centres, measured from the south-west corner of the die in the final database of
-run k2.
+run k7, where every pin stands where it stood in run k2.
 
 =======  ==================================================  ==================
 Edge     Pins in order                                       Span (um)
@@ -116,7 +114,8 @@ Power
 -----
 
 The supply ``VDD`` and the ground ``VSS`` run across the block on met5 straps, which end in pins
-on the west and east edges, and the top must connect both edges. The grid as built in run k2:
+on the west and east edges, and the top must connect both edges. The grid as built in run k7
+(straps and pin shapes counted by ``make integration-figures``):
 
 ==============  ===============================================================================
 Layer           Shapes
@@ -129,15 +128,15 @@ met1            rails of 0.48 um on every cell row
 SRAMs           met5 straps cross each macro and drop onto its met4 ``vccd1`` and ``vssd1`` pins
 ==============  ===============================================================================
 
-The sign-off IR check of run k2 found a static drop of 15.1 mV on ``VDD`` (0.84% of 1.80 V) and
-15.3 mV on ``VSS`` (0.85%), both at the link SRAM near the north edge, against the limit of 3%
-per rail. It took 181 mW from the testbench workload's activity, with an ideal supply at every
+The sign-off IR check of run k7 found a static drop of 15.6 mV on ``VDD`` (0.86% of 1.80 V) and
+15.8 mV on ``VSS`` (0.88%), both at the link SRAM near the north edge, against the limit of 3%
+per rail. It took 187 mW from the testbench workload's activity, with an ideal supply at every
 pin shape of each net on met5. Both figures rest on the typical-only SRAM views and are
 estimates.
 
 Drops add up through a hierarchy, so the 3% must cover the chip's grid and the block's
-together. The specification reads the limit at the slow corner as 48 mV. The block takes 15.3
-mV of it, which leaves the top at most 32.7 mV per rail from the chip supply to the block pins.
+together. The specification reads the limit at the slow corner as 48 mV. The block takes 15.8
+mV of it, which leaves the top at most 32.2 mV per rail from the chip supply to the block pins.
 The block's figure holds only with every strap fed at both edges. Fewer pins, or one edge, would
 raise it, and that case was not analyzed.
 
@@ -162,10 +161,10 @@ its phase), not a faster parent clock, because the port budgets of ``cara_*`` an
 are timed against it.
 
 The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and the constraints
-take a 50% duty cycle. The worst of these half-cycle paths (bank 7 ``dout1`` to its capture
-register) had 2.27 ns of setup slack at ss in our own timing of run e6 on the sign-off
-extraction, so the low phase may fall short of 6.667 ns by less than that. That timing was not
-repeated on run k2. The figure rests on the typical-only SRAM view and is an estimate.
+take a 50% duty cycle. The worst of these half-cycle paths (bank 7 ``dout1[31]`` to its
+capture register) had 2.31 ns of setup slack at ss in run k7, on the sign-off extraction with
+the SDC derates (``make integration-figures``), so the low phase may fall short of 6.667 ns by
+less than that. The figure rests on the typical-only SRAM view and is an estimate.
 
 The port budgets of the SDC count from the mean clock arrival at the block's registers:
 
@@ -179,18 +178,29 @@ The top must therefore clock each neighbour's port registers at about that mean 
 block's clock pin, given below. A neighbour clocked earlier by some amount gains that much setup
 budget and needs as much minimum delay outside for hold, and one clocked later the reverse. The
 table gives the sign-off clocks check's mean arrival over all registers of each clock in run
-k2, from its clock pin driven as in the SDC, with the SDC derates. The arrivals at the port
-registers alone were measured only on run e6, where they lay within 0.14 ns of that mean at ss
-for the port clocks and within 0.8 ns for ``scan_clk``.
+k7, from its clock pin driven as in the SDC, with the SDC derates.
 
 =========================  ============  ========  ========  ========
 Ports                      Clock         ss (ns)   tt (ns)   ff (ns)
 =========================  ============  ========  ========  ========
 ``ing_*``                  ``dec_clk``   1.79      1.01      0.68
-``cara_*``                 ``moda_clk``  1.81      1.02      0.69
-``carb_*``                 ``modb_clk``  1.93      1.09      0.73
-``scan_in``, ``scan_out``  ``scan_clk``  4.33      2.49      1.68
+``cara_*``                 ``moda_clk``  1.80      1.02      0.69
+``carb_*``                 ``modb_clk``  1.95      1.10      0.74
+``scan_in``, ``scan_out``  ``scan_clk``  3.99      2.29      1.55
 =========================  ============  ========  ========  ========
+
+The arrivals at the port registers alone, on the same extraction at ss (``make
+integration-figures``), lie close to those means for the port clocks and spread by 1 ns for
+``scan_clk``, whose first and last chain registers sit on every tree:
+
+=========================  ============  =========  ==================
+Ports                      Clock         Registers  Arrival at ss (ns)
+=========================  ============  =========  ==================
+``ing_*``                  ``dec_clk``   903        1.83 to 1.91
+``cara_*``                 ``moda_clk``  60         1.84 to 1.93
+``carb_*``                 ``modb_clk``  60         2.02 to 2.10
+``scan_in``, ``scan_out``  ``scan_clk``  32         3.63 to 4.64
+=========================  ============  =========  ==================
 
 No port is timed against ``core_clk``, so its insertion enters no top-level budget.
 
@@ -214,7 +224,7 @@ releases need no order between them.
 
 The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
 to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
-not simulated. In the sign-off of run k2, recovery and removal are met at ss, tt and ff in the
+not simulated. In the sign-off of run k7, recovery and removal are met at ss, tt and ff in the
 functional mode, and recovery in scan mode.
 
 
@@ -232,7 +242,7 @@ sections of the Korimako-BBF interface. For carrier A:
    clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.
 
 While a carrier is stopped, its output FIFO stays in flush, which holds back only that carrier.
-In the testbench's workload run, as the sign-off of run k2 ran it, each carrier stopped and
+In the testbench's workload run, as the sign-off of run k7 ran it, each carrier stopped and
 restarted 11 times and was ready at most 42 cycles after its release.
 
 
@@ -255,7 +265,7 @@ Chains             Clock         Flops in each
 15                 ``moda_clk``  166
 =================  ============  =============
 
-The scan shift simulation of run k2's final netlist passed on all 16 chains.
+The scan shift simulation of run k7's final netlist passed on all 16 chains.
 
 
 Keep-outs and routing over the block
@@ -268,7 +278,7 @@ and met1 to met5 over the whole block, so the top routes nothing across it and r
 from outside. In the layout met5 is free between the straps (25.6 um gaps), but the abstract
 does not offer it.
 
-Written from run k2, that abstract's obstructions stop at y = 2100.08 um,
+Written from run k7, that abstract's obstructions stop at y = 2100.08 um,
 10.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
 the outline was not checked.
 

@@ -21,16 +21,16 @@ bbf,bench_restart_ready_max_cycles_b,42
 bbf,bench_stop_cut_pdus,8
 bbf,bench_stop_cut_pdus_crc_checked,8
 bbf,bench_stop_cut_pdus_resumed,8
-bbf,cell_area_um2,774778
+bbf,cell_area_um2,791906
 bbf,core_area_um2,6.98206e+06
 bbf,die_area_um2,7.09751e+06
-bbf,excepted_endpoints,4620
+bbf,excepted_endpoints,4626
 bbf,exceptions,21
-bbf,hold_slack_ns,0.014509
+bbf,hold_slack_ns,0.030612
 bbf,max_delays_ns,53.333
 bbf,period_ns,13.333
-bbf,power_mw,180.577
-bbf,setup_slack_ns,0.017589
+bbf,power_mw,187.223
+bbf,setup_slack_ns,0.082535
 bbf,synth_cells,40884
-bbf,timed_endpoints,71076
-bbf,wire_length_um,4.73762e+06
+bbf,timed_endpoints,72133
+bbf,wire_length_um,4.84796e+06
