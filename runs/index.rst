@@ -369,3 +369,45 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      -
      - e4_eco_estimate.rst
+   * - k5
+     - 66f5334, from an empty build folder
+     - first ECO round, stopped at its antenna buffers (EST-0104); fixed in 940ec21
+     - +0.309 (ECO read-back, before the stop)
+     -
+     -
+     - 0 (route stage)
+     - 0 (detailed route)
+     - 861,409 (routed, before the ECO)
+     - k5_release_attempt.rst
+   * - k6
+     - 940ec21, from an empty build folder
+     - make signoff: SIGNOFF FAIL on one capacitance pin (electrical), 28 passed; own checks as
+       listed
+     - +0.139 (sign-off)
+     -
+     - +0.030
+     - 0
+     - 0
+     - 791,783
+     - k7_release_run.rst
+   * - k7
+     - ad4b5f0, ECO rounds on k6's detailed route
+     - make signoff: SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30); clock_targets missed
+       (listed); tag v1.1
+     - +0.083 (sign-off)
+     -
+     - +0.031
+     - 0
+     - 0
+     - 791,906
+     - k7_release_run.rst
+   * - c6
+     - trials on k6's placement; c6a's clock stage on main after v1.1
+     - c6a and c6b to the route extraction
+     - -0.655 (c6a, global route)
+     -
+     -
+     - 0
+     - 0
+     - 862,677 (c6a, global route)
+     - c6_clock_macros.rst

@@ -9,59 +9,60 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run k3](runs/k3_route.png)
+![Routed design, run k7](runs/k7_route.png)
 
-The figures below come from the release build, run k3 (`runs/k3_release_run.rst`): one `make
-signoff` at commit 63d2a89 (tag `v1.0`) from a clean checkout and an empty build folder, 3 h
-54 min on 12 threads. Its sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave
-**SIGNOFF PASS** with 29 checks passed, and `signoff run signoff/bbf.toml --release` on the
-same build gave SIGNOFF PASS with 30. Of the project's own scripts, scan_shift and xcheck pass
-and clock_targets misses insertion and skew on core_clk and scan_clk, which stands in
-`signoff/pending` with its figures and cause. The project counts the block as signed off only
-when its own scripts pass too, so **the block is not signed off on that one target**; the
-hand-off views and the tag come from this build all the same.
+The figures below come from the release 1.1 build, run k7 (`runs/k7_release_run.rst`), at
+commit ad4b5f0 (tag `v1.1`). Run k6 built commit 940ec21 with one `make signoff` from a clean
+checkout and an empty build folder, and failed sign-off on the capacitance of one cell. Commit
+ad4b5f0 changes only the ECO script, and k7 ran `make signoff` from the ECO rounds on, on k6's
+detailed route. So the release build is not one `make signoff` from an empty folder at one
+commit, although the stages it took from k6 read no file that changed. The sign-off, `signoff
+run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF PASS** with 29 checks passed, and
+`signoff run signoff/bbf.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed. Of the project's own
+scripts, scan_shift and xcheck pass and clock_targets misses insertion and skew on core_clk and
+scan_clk, which stands in `signoff/pending` with its figures and cause. The project counts the
+block as signed off only when its own scripts pass too, so **the block is not signed off on that
+one target**; the hand-off views and the tag come from this build all the same.
 
 The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
 port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
 (run g3), repair and placement on wire estimates fitted to the sign-off extraction (run r1),
-clock trees, shift-mode hold, a route stage that repairs on those estimates with a 10% met3
-reserve and then on the global routes (runs g1 and g3), a detailed route in a stage of its
-own, two ECO rounds on the extracted design, fill and GDS. In the ECO a detailed route that
-stops on a pin without an access point goes on in a session of its own (run k1). The RTL is
-frozen at commit 1b09e89. Power and IR drop rest on the typical-only SRAM views and are
-estimates, as are the paths that touch an SRAM.
+with met1 pins kept off the detailed router's grid lines (run a1), clock trees, shift-mode
+hold, a route stage that repairs on those estimates with a 10% met3 reserve and then on the
+global routes (runs g1 and g3), a detailed route in a stage of its own, two ECO rounds on the
+extracted design, fill and GDS. The core clock tree has a copy of its carrier's clock gate
+beside every gated leaf, taps grouped by halving and trunk side branches on drivers of their
+own (run c5). Each ECO round repairs on the earlier extraction read back net by net (run e4),
+and its last setup figure was the sign-off's within 1 ps in k6 and 22 ps in k7. The RTL is frozen
+at commit 1b09e89. Power and IR drop rest on the typical-only SRAM views and are estimates, as
+are the paths that touch an SRAM.
 
-Main has moved on from `v1.0` towards release 1.1, which is not yet built end to end or
-signed off, so none of the figures above or in the table below comes from it. It holds a new
-core clock stage (run c5: a copy of the carrier gate at every gated leaf, taps by halving,
-trunk side branches on drivers of their own), the per-segment clock budget in `doc/spec.rst`
-(Timing budgets), and a placement step that keeps met1 pins off the detailed router's grid
-lines (run a1). On run k4's placement the new clock stage reads core_clk 4.37 ns and scan_clk
-4.43 ns on estimates, against 4.74 and 4.81 ns for the v1.0 structure, still over 3.5 and
-3.0 ns.
+Main after the tag holds the clock stage of run c6 (`runs/c6_clock_macros.rst`), which keeps
+tap groups and trunk edges off the macros. It has been taken only through the detailed route
+and its extraction, not through the ECO rounds or the sign-off command.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.018 ns at ss (k2: +0.173 ns) | k3, sign-off |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | k3 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k3 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met | k3 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.015 ns at ff in scan | k3 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k3 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k3 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k3 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.94 ns, dec 0.15, moda 0.09, modb 0.10, scan_clk 1.28 ns (extracted, ss, `scripts/clock_targets.tcl`; k2: 0.86 and 1.20) | k3 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 5.12 ns, dec 1.92, moda 1.94, modb 2.08, scan_clk 5.18 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k2: 5.04 and 5.10) | k3 |
-| Clock-pin edge | 150 ps at tt | met: 112.86 ps at worst (k2: 150.78 ps, k1: 170.95 ps) | k3 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | k3 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k1: slew over on 8 pins, capacitance on 3) | k3 |
-| Starting utilization | 45% | 45.06% with taps before placement, 47.49% routed | k3 |
-| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k3 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k3 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.84% on VDD, 0.85% on VSS (estimate; 180.6 mW in all, estimate) | k3 |
-| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k3 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.083 ns at ss (k6: +0.139 ns, k3: +0.018 ns) | k7, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k7 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k7 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k7 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.031 ns at ff | k7 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k7 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k7 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k7 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.97 ns, dec 0.07, moda 0.10, modb 0.12, scan_clk 1.34 ns (extracted, ss, `scripts/clock_targets.tcl`; k3: 0.94 and 1.28) | k7 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 4.88 ns, dec 1.91, moda 1.94, modb 2.10, scan_clk 4.94 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k3: 5.12 and 5.18) | k7 |
+| Clock-pin edge | 150 ps at tt | met: 109.57 ps at worst (k3: 112.86 ps) | k7 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k7 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k6: one pin 0.86 fF over, mended in commit ad4b5f0) | k7 |
+| Starting utilization | 45% | 45.06% with taps before placement, 47.74% routed | k7 |
+| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k7 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k7 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.86% on VDD, 0.88% on VSS (estimate; 187.2 mW in all, estimate) | k7 |
+| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k7 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
 | Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
@@ -79,51 +80,55 @@ Closed:
   coverage 99.1% of lines and 97.1% of branches (all in CI).
 - Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
   clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
-- Sign-off of the release build k3 (commit 63d2a89, one `make signoff` from an empty build
-  folder): SIGNOFF PASS, 29 checks (lock, design, size, structure, bench, coverage, equiv,
-  crossings, grid, antenna, parasitics, electrical, slack, gatesim (22 of 22), macros,
-  corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing, ir, lvs,
-  drc with the kit deck, clocks, goals), and `--release` on the same build SIGNOFF PASS with
-  30. `runs/signoff.csv` holds the recorded figures of k3.
-- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k3).
-- Slew, capacitance and the clock-pin edge at every corner in both modes (k3; k1's misses came from a load split
-  that left a gate driving its whole wire, mended in commit 367693e).
-- The ECO's detailed route: a route that stops on a pin without an access point (DRT-1231)
-  goes on in a session of its own, and both ECO rounds end at 0 router markers and 0 antenna
-  nets (runs k1, k2 and k3; run h1 had stayed at 4,063 markers).
-- Antennas and the kit's DRC deck (the npc.2 marker of f4 closed by the fill's guards).
-- Scan shift simulation through all sixteen chains of k3's final netlist (16 passed; the
+- Sign-off of the release build k7 (commit ad4b5f0, ECO rounds on k6's detailed route):
+  SIGNOFF PASS, 29 checks (lock, design, size, structure, bench, coverage, equiv, crossings,
+  grid, antenna, parasitics, electrical, slack, gatesim (22 of 22), macros, corners, rtl,
+  mutants, power, placement, exceptions, constrained, sdc, routing, ir, lvs, drc with the kit
+  deck, clocks, goals), and `--release` on the same build SIGNOFF PASS with 30. `runs/signoff.csv` holds
+  the recorded figures of k7.
+- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k7).
+- Slew, capacitance and the clock-pin edge at every corner in both modes (k7).
+- ECO rounds: each round's last figure, on the earlier extraction read back net by net, was
+  the sign-off's within 1 ps in k6 and 22 ps in k7 (run e4; k3's round was 0.23 ns
+  optimistic); no detailed route stopped on a pin without an access point in k5, k6 or k7,
+  since placement keeps met1 pins off the router's grid lines (run a1); both rounds end at 0
+  router markers and 0 antenna nets.
+- Antennas and the kit's DRC deck.
+- Scan shift simulation through all sixteen chains of k7's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - Clock skew and insertion of dec_clk, moda_clk and modb_clk.
-- Hand-off views of k3 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
+- Hand-off views of k7 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
   and ff, both netlists, SPEF at ss, tt and ff, each mode's SDC at ss and at ff. `make
-  views-check` read them back and passed (`doc/integration.rst`, Views); pin order and clock
-  map written from k3.
+  views-check` read them back and passed (`doc/integration.rst`, Views); pin order, clock map
+  and integration notes written from k7.
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- The block is not signed off on the project's own clock target (below), although the
-  sign-off command passes; tag `v1.0` marks the release build all the same, as planned for a
-  target still missed after three well-founded attempts.
-- core_clk and scan_clk insertion 5.12 and 5.18 ns against 3.5 and 3.0 ns, skew 0.94 and 1.28 ns
-  against 0.6 and 0.5 ns on k3's extraction (best 5.04 and 5.10 ns in k2) (`scripts/clock_targets.tcl`, SRAM clock pins
-  counted); run g1's clock stage reads 4.48 and 4.54 ns with 0.29 ns of skew on estimates.
-  This target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1, k2, k3,
-  c5); the budget in `doc/spec.rst` (Timing budgets) and runs c4 and c5 give the cause per
-  segment. By that budget scan_clk cannot reach 3.0 ns through the core tree of this floorplan.
-- Release 1.1 is in progress on main: the new clock stage, the
-  placement step of run a1 and the antenna rounds (still three in an ECO round, cause in run
-  a1) have not been through a full build and the sign-off command.
+- The block is not signed off on the project's own clock target, although the sign-off
+  command passes; tag `v1.1` marks the release build all the same, as the release plan
+  provides for a target still missed.
+- core_clk and scan_clk insertion 4.88 and 4.94 ns against 3.5 and 3.0 ns, skew 0.97 and 1.34 ns
+  against 0.6 and 0.5 ns on k7's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
+  counted; k3: 5.12 and 5.18 ns, 0.94 and 1.28 ns). This target has missed in every run (t1,
+  c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k7, c5, c6); the budget in `doc/spec.rst`
+  (Timing budgets) and runs c4, c5 and c6 give the cause per segment. By that budget scan_clk
+  cannot reach 3.0 ns through the core tree of this floorplan.
+- The clock stage's estimate misses the wires that detour round the banks: 0.66 ns on the
+  latest core path of run k5. Run c6 cut that to 0.18 ns and core_clk skew at the route stage
+  from 0.96 to 0.66 ns; its clock stage is on main after `v1.1` and has not been through the ECO
+  rounds or the sign-off command, and its global-route setup reads -0.655 ns against -0.242.
+- Release 1.1 is not one `make signoff` from an empty build folder at one commit: k6 was, and
+  failed sign-off on one capacitance pin, and k7 reran the ECO rounds on k6's detailed route at
+  the commit that mended it.
+- The first ECO round still spends three antenna rounds (152, 33 and 8 nets in k7, cause in
+  run a1), and its leftover nets take antenna buffers.
 - About 700 logic cells, mostly inverters named by synthesis, drive no load in runs k4 and
   c5 (seen in run a1, not traced).
-- CI time: the CI run of the last landing (commit 63d2a89) passed in 1,631 s and that of commit
-  f0d4d08 (15 threads) in 1,222 s, against the aim of 20 minutes; dry runs at 4 threads under load take about 30 minutes (1,757 s for commit 235e4af),
-  most of it the timing-driven global placement. The routability-driven placement adds to it:
-  a dry run of `.ci/run` for commit 7199f70 with an empty environment at 3 threads, beside
-  other runs for part of the time, passed in about 36 minutes, 1,193 s of it global placement
-  (the flow's own stage took 1,010 s at 12 threads against 915 s before).
+- CI time: the CI run of the last landing (commit 66f5334) passed in 2,219 s, against the aim
+  of 20 minutes, most of it the timing-driven global placement; dry runs at 4 threads under load
+  take about 30 minutes (1,757 s for commit 235e4af).
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
@@ -182,6 +187,10 @@ threads (default 12):
   `make signoff` to have run on the build. `make views-check` reads the views back in OpenROAD
   and OpenSTA. `make pin-order PIN_ORDER_RUN=<run>` writes the pin order document from the
   final database and the SDC views.
+- Measurements on a build with its sign-off: `make integration-figures` (port register
+  arrivals, half-cycle bank read slack and grid straps on the slow sign-off extraction) and
+  `make clock-path` (late arrival at every pin of the latest clock path, on `CLOCK_SPEF` or on
+  placement estimates, to compare the two stage by stage).
 - Checks: `make check-floorplan` and `make check-placed` (on the global placement, or on the
   detailed one with `CHECK_STAGE=place`), `make clock-targets` (insertion, skew and utilization
   of `final.odb`, on the SPEF named by `CLOCK_SPEF` or else on placement estimates), `make
