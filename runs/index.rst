@@ -411,3 +411,25 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 862,677 (c6a, global route)
      - c6_clock_macros.rst
+   * - k8
+     - ad4b5f0 (v1.1), from an empty build folder
+     - make signoff: SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30); clock_targets missed
+       (listed); the databases of k6 to the detailed route and of k7 after it, byte for byte
+     - +0.083 (sign-off)
+     -
+     - +0.031
+     - 0
+     - 0
+     - 791,906
+     - k8_release_build.rst
+   * - k9
+     - 207a9af, ECO rounds on c6a's detailed route
+     - make signoff: SIGNOFF PASS (29 checks); clock_targets missed (core_clk 4.814 / 0.670 ns,
+       scan_clk 4.880 / 1.123 ns)
+     - +0.113 (sign-off)
+     -
+     - +0.031
+     - 0
+     - 0
+     - 792,930
+     - k9_clock_macros_signoff.rst

@@ -9,16 +9,16 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run k7](runs/k7_route.png)
+![Routed design, run k8 (the GDS of run k7)](runs/k7_route.png)
 
-The figures below come from the release 1.1 build, run k7 (`runs/k7_release_run.rst`), at
-commit ad4b5f0 (tag `v1.1`). Run k6 built commit 940ec21 with one `make signoff` from a clean
-checkout and an empty build folder, and failed sign-off on the capacitance of one cell. Commit
-ad4b5f0 changes only the ECO script, and k7 ran `make signoff` from the ECO rounds on, on k6's
-detailed route. So the release build is not one `make signoff` from an empty folder at one
-commit, although the stages it took from k6 read no file that changed. The sign-off, `signoff
-run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF PASS** with 29 checks passed, and
-`signoff run signoff/bbf.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed. Of the project's own
+The figures below come from the release 1.1 build, run k8 (`runs/k8_release_build.rst`):
+one `make signoff` at commit ad4b5f0 (tag `v1.1`) from a clean checkout and an empty build
+folder. It wrote byte for byte the databases of run k7 (`runs/k7_release_run.rst`), which had
+run the ECO rounds of the same commit on run k6's detailed route, with the same extractions,
+views and `runs/signoff.csv`, so the notes and documents written from k7 describe k8 as well.
+The sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF PASS** with 29
+checks passed, and `signoff run signoff/bbf.toml --release` on the same build gave SIGNOFF PASS
+with 30 checks passed. Of the project's own
 scripts, scan_shift and xcheck pass and clock_targets misses insertion and skew on core_clk and
 scan_clk, which stands in `signoff/pending` with its figures and cause. The project counts the
 block as signed off only when its own scripts pass too, so **the block is not signed off on that
@@ -38,31 +38,33 @@ at commit 1b09e89. Power and IR drop rest on the typical-only SRAM views and are
 are the paths that touch an SRAM.
 
 Main after the tag holds the clock stage of run c6 (`runs/c6_clock_macros.rst`), which keeps
-tap groups and trunk edges off the macros. It has been taken only through the detailed route
-and its extraction, not through the ECO rounds or the sign-off command.
+tap groups and trunk edges off the macros. Run k9 (`runs/k9_clock_macros_signoff.rst`) took
+it through the ECO rounds and the sign-off command from c6's detailed route at commit 207a9af:
+SIGNOFF PASS with 29 checks, setup +0.113 ns, core_clk 4.814 / 0.670 ns and scan_clk 4.880 /
+1.123 ns. It has not been built from an empty folder, so it is not a release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.083 ns at ss (k6: +0.139 ns, k3: +0.018 ns) | k7, sign-off |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | k7 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k7 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met | k7 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.031 ns at ff | k7 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k7 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k7 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k7 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.97 ns, dec 0.07, moda 0.10, modb 0.12, scan_clk 1.34 ns (extracted, ss, `scripts/clock_targets.tcl`; k3: 0.94 and 1.28) | k7 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 4.88 ns, dec 1.91, moda 1.94, modb 2.10, scan_clk 4.94 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k3: 5.12 and 5.18) | k7 |
-| Clock-pin edge | 150 ps at tt | met: 109.57 ps at worst (k3: 112.86 ps) | k7 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | k7 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k6: one pin 0.86 fF over, mended in commit ad4b5f0) | k7 |
-| Starting utilization | 45% | 45.06% with taps before placement, 47.74% routed | k7 |
-| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k7 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k7 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.86% on VDD, 0.88% on VSS (estimate; 187.2 mW in all, estimate) | k7 |
-| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k7 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.083 ns at ss (k6: +0.139 ns, k3: +0.018 ns) | k8, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k8 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k8 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k8 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.031 ns at ff | k8 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k8 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k8 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k8 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.97 ns, dec 0.07, moda 0.10, modb 0.12, scan_clk 1.34 ns (extracted, ss, `scripts/clock_targets.tcl`; k3: 0.94 and 1.28) | k8 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 4.88 ns, dec 1.91, moda 1.94, modb 2.10, scan_clk 4.94 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k3: 5.12 and 5.18) | k8 |
+| Clock-pin edge | 150 ps at tt | met: 109.57 ps at worst (k3: 112.86 ps) | k8 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k8 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k6: one pin 0.86 fF over, mended in commit ad4b5f0) | k8 |
+| Starting utilization | 45% | 45.06% with taps before placement, 47.74% routed | k8 |
+| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k8 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k8 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.86% on VDD, 0.88% on VSS (estimate; 187.2 mW in all, estimate) | k8 |
+| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k8 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
 | Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
@@ -80,29 +82,32 @@ Closed:
   coverage 99.1% of lines and 97.1% of branches (all in CI).
 - Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
   clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
-- Sign-off of the release build k7 (commit ad4b5f0, ECO rounds on k6's detailed route):
-  SIGNOFF PASS, 29 checks (lock, design, size, structure, bench, coverage, equiv, crossings,
-  grid, antenna, parasitics, electrical, slack, gatesim (22 of 22), macros, corners, rtl,
-  mutants, power, placement, exceptions, constrained, sdc, routing, ir, lvs, drc with the kit
-  deck, clocks, goals), and `--release` on the same build SIGNOFF PASS with 30. `runs/signoff.csv` holds
-  the recorded figures of k7.
-- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k7).
-- Slew, capacitance and the clock-pin edge at every corner in both modes (k7).
+- Sign-off of the release build k8 (one `make signoff` at commit ad4b5f0 from an empty build
+  folder, the same databases as k7): SIGNOFF PASS, 29 checks (lock, design, size, structure,
+  bench, coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (22
+  of 22), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc,
+  routing, ir, lvs, drc with the kit deck, clocks, goals), and `--release` on the same build
+  SIGNOFF PASS with 30. `runs/signoff.csv` holds the recorded figures of k8, which are k7's.
+- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k8).
+- Slew, capacitance and the clock-pin edge at every corner in both modes (k8).
 - ECO rounds: each round's last figure, on the earlier extraction read back net by net, was
   the sign-off's within 1 ps in k6 and 22 ps in k7 (run e4; k3's round was 0.23 ns
-  optimistic); no detailed route stopped on a pin without an access point in k5, k6 or k7,
+  optimistic); no detailed route stopped on a pin without an access point in k5 to k9,
   since placement keeps met1 pins off the router's grid lines (run a1); both rounds end at 0
   router markers and 0 antenna nets.
 - Antennas and the kit's DRC deck.
-- Scan shift simulation through all sixteen chains of k7's final netlist (16 passed; the
+- Scan shift simulation through all sixteen chains of k8's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - Clock skew and insertion of dec_clk, moda_clk and modb_clk.
-- Hand-off views of k7 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
-  and ff, both netlists, SPEF at ss, tt and ff, each mode's SDC at ss and at ff. `make
-  views-check` read them back and passed (`doc/integration.rst`, Views); pin order, clock map
-  and integration notes written from k7.
+- Hand-off views of k8 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
+  and ff, both netlists, SPEF at ss, tt and ff, each mode's SDC at ss and at ff, each written in
+  a session of its own corner. `make views-check` read them back and passed (`doc/integration.rst`,
+  Views). Pin order, clock map and integration notes were written from k7; on k8, `make
+  pin-order` and `make clock-map` gave the same tables, and the views are the same files.
+- CI time: the CI run of the last landing (commit 207a9af) passed in 1,052 s, within the aim
+  of 20 minutes.
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
@@ -110,25 +115,30 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   command passes; tag `v1.1` marks the release build all the same, as the release plan
   provides for a target still missed.
 - core_clk and scan_clk insertion 4.88 and 4.94 ns against 3.5 and 3.0 ns, skew 0.97 and 1.34 ns
-  against 0.6 and 0.5 ns on k7's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
+  against 0.6 and 0.5 ns on k8's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
   counted; k3: 5.12 and 5.18 ns, 0.94 and 1.28 ns). This target has missed in every run (t1,
-  c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k7, c5, c6); the budget in `doc/spec.rst`
+  c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k9, c5, c6); the budget in `doc/spec.rst`
   (Timing budgets) and runs c4, c5 and c6 give the cause per segment. By that budget scan_clk
   cannot reach 3.0 ns through the core tree of this floorplan.
 - The clock stage's estimate misses the wires that detour round the banks: 0.66 ns on the
-  latest core path of run k5. Run c6 cut that to 0.18 ns and core_clk skew at the route stage
-  from 0.96 to 0.66 ns; its clock stage is on main after `v1.1` and has not been through the ECO
-  rounds or the sign-off command, and its global-route setup reads -0.655 ns against -0.242.
-- Release 1.1 is not one `make signoff` from an empty build folder at one commit: k6 was, and
-  failed sign-off on one capacitance pin, and k7 reran the ECO rounds on k6's detailed route at
-  the commit that mended it.
+  latest core path of run k5. Run c6 cut that to 0.18 ns, and run k9 took its clock stage, which
+  is on main after `v1.1`, through the ECO rounds and the sign-off command (SIGNOFF PASS,
+  core_clk skew 0.670 ns against 0.971 in k8, insertion 4.814 ns). It has not been built from an
+  empty folder. The latest core sink is still a leaf that the clock stage delayed by 1.34 ns of
+  balance cells on its estimate.
+- In k9 the ECO's read-back was 0.104 ns optimistic on the worst path at the end of round two
+  (+0.218 against +0.113 ns), where k6 and k7 read within 22 ps: the round rewired a 1 mm net
+  on that path, whose estimate then read 111 fF of load against 157 fF extracted. The read-back
+  keeps the extraction only for nets whose pins are unchanged; not fixed. One of k9's antenna buffers went on
+  a clock net (ahead of `rd_b_rdata[23]_reg/CLK`), since the antenna step does not tell clock
+  pins from data pins.
 - The first ECO round still spends three antenna rounds (152, 33 and 8 nets in k7, cause in
   run a1), and its leftover nets take antenna buffers.
-- About 700 logic cells, mostly inverters named by synthesis, drive no load in runs k4 and
-  c5 (seen in run a1, not traced).
-- CI time: the CI run of the last landing (commit 66f5334) passed in 2,219 s, against the aim
-  of 20 minutes, most of it the timing-driven global placement; dry runs at 4 threads under load
-  take about 30 minutes (1,757 s for commit 235e4af).
+- 737 cells drive no load in k8's final database. 721 are the tree builder's dummy loads
+  (`clkload*`, inverters and buffers up to bufinv_16 on the leaf nets), which the clock stage
+  keeps although it rebuilds the tree above the leaves and balances the leaves with delay cells.
+  16 are the buf_4 cells that synthesis put on the tied-low `scan_out` ports, left without load
+  once the chains drive those ports. Neither is removed yet.
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
