@@ -153,6 +153,7 @@ module bbf
   logic        hdr_class;
   logic [15:0] hdr_length;
   logic [15:0] hdr_ptype;
+  logic        in_busy;
   logic        in_flush;
 
   bbf_ingress u_ingress (
@@ -185,6 +186,7 @@ module bbf
     .hdr_class      (hdr_class),
     .hdr_length     (hdr_length),
     .hdr_ptype      (hdr_ptype),
+    .in_busy        (in_busy),
     .in_flush       (in_flush)
   );
 
@@ -314,6 +316,7 @@ module bbf
     .hdr_class        (hdr_class),
     .hdr_length       (hdr_length),
     .hdr_ptype        (hdr_ptype),
+    .in_busy          (in_busy),
     .in_flush         (in_flush),
     .tail_page_flat   (tail_page_flat),
     .tail_word_flat   (tail_word_flat),

@@ -1,9 +1,12 @@
 // One side of the handshake that resets an asynchronous FIFO as a unit.
-module bbf_fifo_flush (
+module bbf_fifo_flush #(
+  parameter bit DRAIN = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
   input  logic hold,
+  input  logic drain,
   input  logic peer_request,
   input  logic peer_cleared,
   output logic request,
@@ -20,6 +23,8 @@ module bbf_fifo_flush (
   logic request_q;
   logic flush_d;
   logic seen_d;
+  logic [1:0] age_q;
+  logic enter;
 
   bbf_sync #(
     .WIDTH (2)
@@ -30,6 +35,29 @@ module bbf_fifo_flush (
     .q     ({peer_request_sync, peer_cleared_sync})
   );
 
+  // FLUSH ENTRY
+  // A reading side with DRAIN set delivers every word that the writing side
+  // accepted before its reset, and enters flush only once the FIFO and its
+  // reader are empty. The peer's pointer was published before its request
+  // rose, so two cycles after the request arrives the read valid includes
+  // every such word, whichever synchronizer resolved first.
+  if (DRAIN) begin : g_drain
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        age_q <= '0;
+      end else if (flush_q || !peer_request_sync) begin
+        age_q <= '0;
+      end else if (!age_q[1]) begin
+        age_q <= age_q + 2'd1;
+      end
+    end
+
+    assign enter = peer_request_sync && age_q[1] && !drain;
+  end else begin : g_direct
+    assign age_q = '0;
+    assign enter = peer_request_sync;
+  end
+
   // FLUSH STATE
   always_comb begin
     flush_d = flush_q;
@@ -38,7 +66,7 @@ module bbf_fifo_flush (
       flush_d = 1'b1;
       seen_d = 1'b0;
     end else if (!flush_q) begin
-      if (peer_request_sync) begin
+      if (enter) begin
         flush_d = 1'b1;
         seen_d = 1'b0;
       end

@@ -35,6 +35,7 @@ module bbf_ingress
   output logic        hdr_class,
   output logic [15:0] hdr_length,
   output logic [15:0] hdr_ptype,
+  input  logic        in_busy,
   output logic        in_flush
 );
 
@@ -57,6 +58,9 @@ module bbf_ingress
   );
 
   // UNIT RESET OF BOTH FIFOS
+  // A decoder reset flushes the core side only after the writer has taken
+  // every word that the port accepted, so a PDU or command whose last word
+  // transferred before dec_rst_n fell is kept.
   logic dec_request;
   logic dec_cleared;
   logic dec_purge;
@@ -71,6 +75,7 @@ module bbf_ingress
     .rst_n        (dec_rst_sync_n),
     .scan_mode    (scan_mode),
     .hold         (1'b0),
+    .drain        (1'b0),
     .peer_request (core_request),
     .peer_cleared (core_cleared),
     .request      (dec_request),
@@ -79,11 +84,14 @@ module bbf_ingress
     .flush_rst_n  (dec_flush_rst_n)
   );
 
-  bbf_fifo_flush u_core_flush (
+  bbf_fifo_flush #(
+    .DRAIN (1'b1)
+  ) u_core_flush (
     .clk          (core_clk),
     .rst_n        (core_rst_int_n),
     .scan_mode    (scan_mode),
     .hold         (1'b0),
+    .drain        (in_valid || hdr_valid || in_busy),
     .peer_request (dec_request),
     .peer_cleared (dec_cleared),
     .request      (core_request),

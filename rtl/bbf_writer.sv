@@ -21,6 +21,7 @@ module bbf_writer
   input  logic                hdr_class,
   input  logic [15:0]         hdr_length,
   input  logic [15:0]         hdr_ptype,
+  output logic                in_busy,
   input  logic                in_flush,
 
   // QUEUE STATE
@@ -212,6 +213,8 @@ module bbf_writer
       end
     end
   end
+
+  assign in_busy = s1_valid_q[3] || s2_valid_q[3];
 
   always_ff @(posedge clk) begin
     if (s1_advance[0]) begin
