@@ -272,8 +272,8 @@ cycles, so the decoder may drop ``ing_valid`` between words. ``ing_sop``
 marks the first word of a PDU and ``ing_eop`` the last, both on a one-word PDU.
 ``ing_beam``, ``ing_class``, ``ing_length`` and ``ing_ptype`` are sampled with
 the sop word only, and ``ing_empty`` with the eop word only. The unused bytes of
-the eop word are its last ones (``ing_empty`` = 1 leaves bits 7:0 unused) and
-their value is ignored.
+the eop word are its last ones (``ing_empty`` = 1 leaves bits 7:0 unused), and
+in a stored PDU their value is ignored.
 
 ``ing_ready`` is low while ``dec_rst_n`` is low (at once, without a clock
 edge), until the ingress FIFO flush after a decoder reset has finished, and
@@ -342,9 +342,11 @@ A PDU with ``ing_beam`` = 31 is a configuration packet. Each of its 32-bit
 words, sop and eop words included, is one command, applied in order as it
 reaches the core. ``ing_class`` and ``ing_ptype`` are ignored and the packet is
 never stored. The length should be 4 times the number of commands. A packet
-whose length is 0 or more than 4,080 applies none of its words. Where a word
-count or empty mismatch is found, the words before it stay applied and no
-later word of the packet is applied. Space and quota do not apply.
+whose length is 0 or more than 4,080 applies none of its words. A last word
+with unused bytes is applied whole, those bytes included. Where a word count
+or empty mismatch is found, the words before that word stay applied, and
+neither it nor any later word of the packet is applied. Space and quota do not
+apply.
 
 .. list-table::
    :header-rows: 1
@@ -729,21 +731,27 @@ Resets
      - Ports while it lasts
      - Afterwards
    * - ``dec_rst_n``
-     - ``ing_ready`` low at once. A PDU not yet complete is dropped. The
-       carriers go on.
+     - ``ing_ready`` low at once. Every word that transferred before
+       ``dec_rst_n`` fell still reaches the core, and a PDU whose eop word had
+       not transferred is dropped. The carriers go on.
      - ``ing_ready`` stays low at the first edges after release and rises when
-       the ingress flush has finished.
+       the ingress flush has finished, within 64 ``core_clk`` cycles plus 32
+       ``dec_clk`` cycles after ``dec_rst_n`` rises.
    * - ``core_rst_n``
      - ``ing_ready`` and both ``*_req_ready`` fall, each on its own clock,
        within 4 ``core_clk`` cycles plus 4 cycles of its own clock after
        ``core_rst_n`` falls. A carrier with a frame in flight ends it within
        the same time with a cut word (``*_eop`` and ``*_error`` high, data
        meaningless), which also carries ``*_sop`` when the frame's first word
-       had not been sent. Every PDU in the buffer is lost.
+       had not been sent. Every PDU in the buffer is lost. A pulse of any
+       width has this effect, also one that ends before the ports have closed.
      - Configuration at reset values, buffer empty. Each port reopens on its
        own FIFO flush. ``ing_ready`` rises once the core is out of reset and
-       the ingress flush has finished. A carrier's ``*_req_ready`` rises once
-       its output FIFO flush has finished and a frame is staged. A carrier
+       the ingress flush has finished, within 16 ``core_clk`` cycles plus 32
+       ``dec_clk`` cycles after ``core_rst_n`` rises. A running carrier's
+       ``*_req_ready`` rises once its output FIFO flush has finished and a
+       frame is staged, within 16 ``core_clk`` cycles plus 64 of its own
+       cycles after ``core_rst_n`` rises. A carrier
        that is stopped or held in its own reset keeps its FIFO in flush and
        holds back only itself. ``*_seq`` continues.
    * - ``moda_rst_n``
@@ -827,5 +835,6 @@ Where requests meet
    * - two commands to one table entry
      - Applied in arrival order, the later one wins.
    * - a configuration packet cut by a reset
-     - A decoder reset keeps the commands already applied. A core reset sets
-       every table back to its reset value.
+     - A decoder reset keeps every command that transferred before
+       ``dec_rst_n`` fell. A core reset sets every table back to its reset
+       value.

@@ -370,8 +370,8 @@ straight from the writer could let a carrier beside the eastmost bank read that
 word before its write arrived.
 
 A PDU is dropped in flight when its word count or eop empty count does not
-match its length, or when the ingress FIFOs are flushed by a decoder reset
-(``in_flush``). Its pages return by one chain free, and the queue tail stays at
+match its length, or when a decoder reset falls before its eop word has
+transferred (``in_flush``). Its pages return by one chain free, and the queue tail stays at
 the last committed PDU. The link of the committed tail page may still point
 into the freed chain. This is harmless because no carrier follows a link beyond
 committed data and the writer rewrites that link at its next page crossing.
@@ -559,9 +559,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - Effect
    * - ``dec_rst_n``
      - ``ing_ready`` falls at once (asynchronous reset of the port register).
-       The ingress FIFOs are flushed as a unit. The writer sees ``in_flush``,
-       drops the PDU in flight and returns its pages, and ignores data until
-       the next sop after the flush. The carriers go on.
+       The core side first delivers every word that the port accepted before
+       ``dec_rst_n`` fell, then the ingress FIFOs are flushed as a unit. The
+       writer sees ``in_flush``, drops the PDU whose eop word had not
+       transferred and returns its pages, and ignores data until the next sop
+       after the flush. A PDU or command whose last word transferred before
+       the reset is kept. The carriers go on.
    * - ``core_rst_n``
      - The port domains close first (below). Then the whole core resets. The
        buffer is emptied, every queue is back on its own page and the
@@ -596,7 +599,9 @@ FIFO is therefore reset as a unit by a flush handshake between its two sides.
      - Behaviour
    * - ``flush``
      - Set by the side's own domain reset (asynchronously), by ``hold``, or
-       when the synchronized peer ``request`` is 1. Cleared once ``seen`` has
+       when the synchronized peer ``request`` is 1. On the core side of the
+       ingress FIFOs (``DRAIN``) the request must have been 1 for two cycles
+       and both FIFOs and the writer's input stages must be empty. Cleared once ``seen`` has
        been 1 for two cycles and the synchronized peer ``request`` is 0.
    * - ``seen``
      - Set in flush when the synchronized peer ``cleared`` is 1. Cleared on
@@ -761,7 +766,12 @@ A carrier reset puts the carrier side of its output FIFO into flush. Its
 ``request`` reaches the core side through the flush synchronizer, so the core
 side enters its flush synchronously to ``core_clk``, and that flush is the
 ``abort`` of the carrier core. The decoder reset reaches the core only through
-the ingress flush handshake.
+the ingress flush handshake. The core side of the ingress FIFOs waits two
+cycles after the synchronized request, because the peer's write pointer was
+published before its request rose and one of the two synchronizers can resolve
+a cycle later than the other. By then the read valid counts every word that
+the port accepted, and the core side enters its flush once the writer has
+taken them all, so a decoder reset costs no accepted word.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
