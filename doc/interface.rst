@@ -614,8 +614,8 @@ At each packet boundary, with ``R`` bytes of the data field left:
 #. The queue is the current queue in a fixed order for the frame: first the
    queue of the frame's beam that has a PDU in fragmentation (at most one of
    the two can), then class 0, then class 1. When the current queue has no
-   committed PDU, the next queue in the order becomes current, and after the
-   last the rest is padding. Class 0 is not served again in a frame once it
+   PDU that the boundary can take (below), the next queue in the order
+   becomes current, and after the last the rest is padding. Class 0 is not served again in a frame once it
    has been found without a PDU at a packet boundary. A resumed class-1 PDU is
    therefore followed by class 0 and then class 1 again.
 #. To resume a PDU with ``L`` bytes left, send the last fragment (``n = L``)
@@ -626,6 +626,13 @@ At each packet boundary, with ``R`` bytes of the data field left:
    ``n = min(R - 7, N - 1)``. Otherwise the rest is padding.
 #. Padding fills the rest of the data field with 0x00, and no packet follows
    it in that frame.
+
+A packet boundary can take every PDU of the queue that was committed before
+the frame's staging started. A PDU committed later is never taken at a
+boundary less than 34 core cycles after its commit and can always be taken at
+a boundary 65 or more core cycles after it. In between, whether it is taken
+is free. A PDU that is not taken goes out later in order, at a later boundary
+or in a later frame of its beam.
 
 A frame whose beam is owned by the other carrier has a data field of padding
 only. Within a queue PDUs go out in arrival order. A PDU cut at a frame end is

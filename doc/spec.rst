@@ -414,7 +414,7 @@ The queues of the beam are served in an order fixed for the frame:
 
 #. the queue with a PDU in fragmentation, if there is one (at most one of the
    two can be)
-#. class 0, until it has no committed PDU at a packet boundary
+#. class 0, until it has no PDU that a packet boundary can take
 #. class 1, until the same
 #. padding to the end of the data field
 
@@ -425,6 +425,29 @@ boundary, the frame does not go back to it, and a class-0 PDU committed after
 that waits for the next frame of its beam. A resumed class-1 PDU is followed
 by class 0 and then class 1 again, which is still at most two queue switches,
 three reader jumps with the first.
+
+A packet boundary takes a PDU only once the reader can have its descriptor
+at the head. The decision compares the head with a settled copy of each tail,
+not with the live tail. Two registers per class hold it, ``pending`` and
+``settled``. Both load the live tails at the frame start, and every 32 core
+cycles ``settled`` takes ``pending`` and ``pending`` takes the live tail. A
+PDU committed after the frame start is therefore seen from 34 to 65 cycles
+after its commit, and the PDUs committed before the frame start are seen at
+once, because the reader fetches them during its jump. The compare stays
+registered and now starts from flops instead of the beam mux of the queue
+tails. The cost is 57 flops per carrier.
+
+The settled tail is needed because the decision has no exit while it waits
+for the reader head. Once the reader has caught up with its queue, every later
+commit restarts the fetch. The tail reaches the reader's register one cycle
+after the commit, a PDU that starts a page needs a link read (about 6 cycles
+with the turn of the other carrier), the slot reaches the bank after up to 7
+cycles, and the word arrives 4 cycles after its request and is loaded into the
+head a cycle later. That is about 20 cycles, well inside the 34 of the settle
+delay. Against the live tail, one-byte PDUs arriving at 60% to 90% of the
+carrier's packet rate would make the decision wait up to 8 cycles at every
+boundary for one 5-byte packet, against the 1.76 bytes a cycle that the
+modulator takes, and the output FIFO would run empty within the frame.
 
 The order is fixed because a queue chosen afresh at every packet boundary
 starves the output FIFO. Each switch between the two queues is a reader jump,
@@ -1248,6 +1271,12 @@ The small-PDU case is the slowest. A one-byte PDU is a descriptor and one data
 word, two reads in consecutive banks, and goes out as a 5-byte whole packet (4
 header bytes and its byte), so the carrier core makes 5 bytes every 2 cycles.
 Larger PDUs give more bytes per read.
+
+These rates hold for PDUs that the frame can take when it reaches them, that
+is, PDUs committed before the frame start or at least 34 cycles before the
+packet boundary (see Frame build). A frame that catches up with its queue goes
+on to the next queue or pads the rest of its data field, 4 bytes a cycle, and
+never waits on a fetch for a PDU that has just committed.
 
 The frame start needs the staged entries to cover the commit round trip. The
 12 staged entries hold 44 bytes of frame, 22 modulator words. After the

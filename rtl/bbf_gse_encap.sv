@@ -25,7 +25,7 @@ module bbf_gse_encap
   input  logic [1:0]  load_frag,
   input  logic [23:0] load_frag_left,
   input  logic [63:0] load_crc,
-  input  logic [15:0] tail_page,            // tails as they will be registered next cycle
+  input  logic [15:0] tail_page,            // live tails of the frame's beam
   input  logic [9:0]  tail_word,
 
   // WORKING QUEUE STATE
@@ -525,9 +525,45 @@ module bbf_gse_encap
     end
   end
 
+  // SETTLED TAILS
+  // Within a frame the presence compare sees each tail as it stood 33 to 64 cycles before. The decision
+  // has no exit while it waits for the reader head, so a PDU is offered only once the reader can have
+  // fetched it. A frame start takes the live tails, which the reader jump covers.
+  localparam int SETTLE_BITS = 5;
+
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic                   settle_tick;
+  logic [7:0]             pending_tail_page [2];
+  logic [4:0]             pending_tail_word [2];
+  logic [7:0]             settled_tail_page [2];
+  logic [4:0]             settled_tail_word [2];
+
+  assign settle_tick = (settle_count == '1);
+
+  always_ff @(posedge clk) begin
+    if (frame_start)
+      settle_count <= '0;
+    else
+      settle_count <= settle_count + 1'b1;
+
+    for (int c = 0; c < 2; c++) begin
+      if (frame_start) begin
+        pending_tail_page[c] <= tail_page[c*8 +: 8];
+        pending_tail_word[c] <= tail_word[c*5 +: 5];
+        settled_tail_page[c] <= tail_page[c*8 +: 8];
+        settled_tail_word[c] <= tail_word[c*5 +: 5];
+      end else if (settle_tick) begin
+        pending_tail_page[c] <= tail_page[c*8 +: 8];
+        pending_tail_word[c] <= tail_word[c*5 +: 5];
+        settled_tail_page[c] <= pending_tail_page[c];
+        settled_tail_word[c] <= pending_tail_word[c];
+      end
+    end
+  end
+
   // PACKET PRESENCE
-  // The head and tail compare of each queue is made on their next values and registered, because it
-  // sits at the head of the fill decision. The consumed head is compared both ways and picked by the pop.
+  // The head is compared with the settled tail and registered, because the compare sits at the head of
+  // the fill decision. The consumed head is compared both ways and picked by the pop.
   logic [1:0] loaded_differs;
   logic [1:0] held_differs;
   logic       popped_differs;
@@ -535,8 +571,8 @@ module bbf_gse_encap
   logic [7:0] class_tail_page;
   logic [4:0] class_tail_word;
 
-  assign class_tail_page = tail_page[reader_class*8 +: 8];
-  assign class_tail_word = tail_word[reader_class*5 +: 5];
+  assign class_tail_page = settled_tail_page[reader_class];
+  assign class_tail_word = settled_tail_word[reader_class];
   assign popped_differs = (word_page != class_tail_page) || (({1'b0, word_index} + 5'd1) != class_tail_word);
   assign kept_differs = (word_page != class_tail_page) || ({1'b0, word_index} != class_tail_word);
 
@@ -544,7 +580,7 @@ module bbf_gse_encap
     for (int c = 0; c < 2; c++) begin
       loaded_differs[c] = (load_head_page[c*8 +: 8] != tail_page[c*8 +: 8])
                        || (load_head_word[c*5 +: 5] != tail_word[c*5 +: 5]);
-      held_differs[c] = (work_head_page[c] != tail_page[c*8 +: 8]) || (work_head_word[c] != tail_word[c*5 +: 5]);
+      held_differs[c] = (work_head_page[c] != settled_tail_page[c]) || (work_head_word[c] != settled_tail_word[c]);
     end
   end
 
