@@ -88,6 +88,7 @@ module bbf_carrier_side (
   logic        pop_info;
   logic        pop_body;
   logic        stop_counting;
+  logic        body_ready;
   logic        ready_d;
 
   assign head_sop = of_rdata[35];
@@ -150,8 +151,13 @@ module bbf_carrier_side (
   end
 
   // FRAME REQUEST
+  // With the info entry held and no frame being sent, a body entry at the head
+  // of the FIFO is the first entry of the staged frame, and pop_body loads it in
+  // this cycle. Counting it lets ready rise at e + 1 after a one-word last entry.
+  assign body_ready = entry_valid_q || (of_rvalid && !head_sop);
+
   assign ready_d = info_valid_q
-                && entry_valid_q
+                && body_ready
                 && (staged_count != accepted_q)
                 && !sending_q
                 && !accept
