@@ -189,7 +189,9 @@ layout covers are in run records c2 and f1.
        about 2,900 core cycles at 2.5 bytes a cycle rather than 1,900.
      - minor
      - Bound restated. The 64-cycle requirement applies to the restart after
-       a stop.
+       a stop. A stop that comes while the core side still finishes a cut
+       frame is acknowledged only after that frame, so the restart after it
+       meets the 64 cycles as well.
      - reset_carrier, workload (restart after a stop)
    * - P8
      - Scan shift can assert the core reset through the sequencer flops.

@@ -236,7 +236,8 @@ while that carrier's reset is low. The handshakes are specified in the Stop and 
 sections of the Korimako-BBF interface. For carrier A:
 
 #. The modulator raises ``cara_stop_req`` and holds it until ``cara_stop_ack`` is high. A frame
-   in progress ends normally.
+   in progress ends normally. After a carrier reset that cut a frame, the acknowledge waits
+   until the core side has finished that frame.
 #. It stops ``moda_clk`` and pulls ``moda_rst_n`` low, in either order.
 #. It starts ``moda_clk``, brings ``cara_stop_req`` low and releases ``moda_rst_n`` with the
    clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.

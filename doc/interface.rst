@@ -690,10 +690,12 @@ Stop
      - ``cara_req_ready`` is low from here on
    * - ``e``
      - eop word of the frame in progress or accepted at ``s``, which ends
-       normally
+       normally, or its cut word when a core reset ends it
    * - ``e + 4``
      - ``cara_stop_ack`` first high, or ``s + 4`` when no frame was in
-       progress or accepted at ``s``
+       progress or accepted at ``s`` (edge 6 for a stop first sampled at edge
+       0 or 1 after ``moda_rst_n`` rises), except while the core side still
+       finishes a cut frame (see Restart)
 
 ``cara_stop_ack`` stays high until ``moda_rst_n`` falls, and after it the
 carrier accepts nothing until it has been reset. The frame that was staged is
@@ -713,9 +715,15 @@ After a reset that cut a frame in mid-transfer, or that followed the request of
 a frame not yet started, the core side first finishes producing that frame
 into nothing. ``cara_req_ready`` is then high no later than 3,000 ``core_clk``
 cycles plus 64 ``moda_clk`` cycles after edge 0, which is edge 2,705 at 75 and
-66 MHz. A stop requested in that time is acknowledged 4 cycles after
-``cara_stop_req`` as when idle, and the carrier must then be reset again before
-its next request.
+66 MHz. A reset while the core side still finishes a cut frame leaves
+``cara_req_ready`` due by the later of edge 64 and that frame's bound.
+
+A stop requested while the core side still finishes a cut frame is
+acknowledged only once that frame is finished, at least 4 cycles after
+``cara_stop_req`` and no later than 3,000 ``core_clk`` cycles plus 8
+``moda_clk`` cycles after edge 0 (edge 2,649 at 75 and 66 MHz). The reset
+that follows the acknowledge is then one during which no frame was being
+sent, so ``cara_req_ready`` is high by edge 64 after its release.
 
 
 Resets

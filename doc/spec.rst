@@ -542,9 +542,28 @@ within 3,000 core cycles plus 64 carrier cycles of its release, the limit that
 the interface states.
 
 A stop can arrive while the core side is still finishing such a frame, when
-the carrier side has left its reset and is idle. The carrier side then
-acknowledges after four cycles as usual, and the core side takes the stop
-once the frame has been written back, and reports stopped.
+the carrier side has left its reset and is idle. Were it acknowledged at
+once, the modulator would reset the carrier again and the restart after the
+stop would wait for the whole drain. The carrier side therefore holds the
+acknowledge, and with it the stop to the core, until the cut frame is
+finished:
+
+- The scheduler copies its commit flag, which is high from the commit of a
+  frame until its write-back, also while a cut frame is dropped, into
+  ``producing``. It crosses to the carrier side in ``u_to_mod_sync`` beside
+  ``staged_count``.
+- Until its first accept after a reset, the carrier side can see
+  ``producing`` only for a frame that the reset cut. While it does, it holds
+  its stop count at zero, so the acknowledge comes four cycles after it sees
+  ``producing`` fall, within the drain bound above.
+- A frame committed before the reset has ``producing`` high before the
+  release, so the flag is in the synchronizer from its first edge and even a
+  stop sampled at that edge waits. A request accepted in the last cycle
+  before a short reset commits about four core cycles after the accept,
+  which still reaches the synchronizer before the first acknowledge is due.
+
+The reset that follows the acknowledge then finds the core side idle, and the
+restart meets the 64 cycles.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1448,26 +1467,26 @@ without it.
    * - ``carrier_protocol``
      - 2 PDUs, one stop or carrier reset
      - 8,131,888
-     - 140
+     - 164
      - no error
    * - ``carrier_protocol_traffic``
      - 2 PDUs, no stop or reset, progress
      - 708,984
-     - 23
+     - 36
      - no error
    * - ``carrier_protocol_restart``
      - 1 PDU, two stops or resets, progress
-     - 2,622,304
-     - 88
+     - 2,597,048
+     - 87
      - no error
    * - ``staging_pipeline``
      - 2 beams of one 3-unit queue, frames of 1 or 2 units
      - 210,784
-     - 57
+     - 50
      - no error
 
-The search times exclude the progress passes. The four runs took about 7
-minutes in all. To show that the checks can fail, each model can switch a
+The search times exclude the progress passes. The whole ``make model``, fault
+runs included, took under 7 minutes. To show that the checks can fail, each model can switch a
 reviewed fault back on, and ``make model`` requires an error trace from every
 one of them:
 
@@ -1490,6 +1509,9 @@ one of them:
    * - protocol
      - staging frees pages at once
      - queue chains hold exactly their pages
+   * - protocol
+     - stop acknowledged while a cut frame is finished
+     - a stopped carrier finds no cut frame in production
    * - pipeline
      - acquisition in every cycle
      - one carrier per beam
@@ -1511,7 +1533,9 @@ decoder reset appears only as the writer dropping a PDU in flight. A carrier's
 link read is merged with the read of the unit, and beam acquisition is one
 step. The staged and accepted counts become flags and an ordered message
 channel that a carrier reset empties, so the FIFO flush handshake itself is
-not modelled. Stops and resets are bounded as in the table.
+not modelled. A carrier side that holds a stop reads the core's state at
+once, without the synchronizer of ``producing``. Stops and resets are bounded
+as in the table.
 
 The pipeline model has 2 beams with one queue of 3 units each, one unit per
 page and frames of 1 or 2 units. A stop and a carrier reset are merged into one
@@ -1525,9 +1549,11 @@ What they found
 #. A carrier reset in mid-frame after the request was accepted, then the
    carrier leaves reset while its core side is still finishing the cut frame,
    and the modulator raises a stop while the carrier is idle. The stop arrived
-   in a state that did not expect it. We decided that the core side takes the
-   stop in that state, finishes and writes back the frame, and then reports
-   stopped.
+   in a state that did not expect it. We decided that the carrier side holds
+   such a stop until the frame is finished (Stop and restart), so that a
+   stopped carrier never finds a cut frame in production, which the model
+   checks. The core side still takes a stop in that state, finishes and
+   writes back the frame, and then reports stopped.
 #. A stop or reset that arrives during staging must be held until the staging
    logic acts on it, so the cancel is latched.
 #. The crossing from the carrier side to the core must deliver a request
@@ -1552,9 +1578,10 @@ that contains it.
      - Run
    * - Reset the carrier for 2 to 3 cycles between sop and eop of an accepted
        frame, release, and raise the stop before the request ready returns.
-       Expect ``*_stop_ack`` 4 cycles later with no sop, then reset and
-       release again, and ready within 64 cycles. The cut frame is lost,
-       later PDUs arrive in order and the other carrier is unaffected.
+       Expect ``*_stop_ack`` only once the core side has finished the cut
+       frame, with no sop, then reset and release again, and ready within 64
+       cycles. The cut frame is lost, later PDUs arrive in order and the
+       other carrier is unaffected.
      - reset_carrier
    * - A stop request in the same cycle as an accepted request. The frame is
        served, then acknowledged.

@@ -44,14 +44,15 @@ model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).verifier)
 
 # FAULT RUNS
 # Each reviewed fault switched back on must give an error trace, which shows that the checks can fail.
-model-faults:
+# The stop during a drain needs a reset and a stop, so fault 5 runs at the restart size.
+model-faults: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).m)
 	mkdir -p $(MODEL_BUILD)/faults
 	for fault in carrier_protocol:1 carrier_protocol:2 carrier_protocol:3 carrier_protocol:4 \
-	             staging_pipeline:1 staging_pipeline:2 staging_pipeline:3; do \
+	             carrier_protocol_restart:5 staging_pipeline:1 staging_pipeline:2 staging_pipeline:3; do \
 	  name=$${fault%:*}; \
 	  number=$${fault#*:}; \
 	  base=$(MODEL_BUILD)/faults/$$name.$$number; \
-	  sed "s/^  FAULT: 0;/  FAULT: $$number;/" model/murphi/$$name.m > $$base.m; \
+	  sed "s/^  FAULT: 0;/  FAULT: $$number;/" $(MODEL_BUILD)/$$name.m > $$base.m; \
 	  rumur $(RUMUR_FLAGS) --output $$base.c $$base.m; \
 	  cc $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread; \
 	  if timeout $(MODEL_TIMEOUT) $$base.verifier > $$base.log 2>&1; then \

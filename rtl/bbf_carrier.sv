@@ -124,6 +124,8 @@ module bbf_carrier
   logic       stop_seen;
   logic       stop_seen_sync;
   logic       core_closing_sync;
+  logic       producing;
+  logic       producing_sync;
 
   bbf_sync #(
     .WIDTH (3)
@@ -135,12 +137,12 @@ module bbf_carrier
   );
 
   bbf_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_to_mod_sync (
     .clk   (mod_clk),
     .rst_n (mod_rst_n),
-    .d     ({staged_count, core_closing}),
-    .q     ({staged_count_sync, core_closing_sync})
+    .d     ({staged_count, core_closing, producing}),
+    .q     ({staged_count_sync, core_closing_sync, producing_sync})
   );
 
   // CORE CLOCK GATE
@@ -222,7 +224,8 @@ module bbf_carrier
     .stop_req       (stop_seen_sync),
     .stopped        (stopped),
     .abort          (core_cleared),
-    .idle_stopped   (idle_stopped)
+    .idle_stopped   (idle_stopped),
+    .producing      (producing)
   );
 
   // OUTPUT FIFO
@@ -277,6 +280,7 @@ module bbf_carrier
     .accepted_count (accepted_count),
     .stop_seen      (stop_seen),
     .core_closing   (core_closing_sync),
+    .core_producing (producing_sync),
     .closed         (mod_closed)
   );
 

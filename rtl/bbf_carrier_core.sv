@@ -72,7 +72,8 @@ module bbf_carrier_core #(
   input  logic                      stop_req,
   output logic                      stopped,
   input  logic                      abort,
-  output logic                      idle_stopped
+  output logic                      idle_stopped,
+  output logic                      producing
 );
 
   // FRAME CONTROL
@@ -180,6 +181,7 @@ module bbf_carrier_core #(
     .stopped        (stopped),
     .abort          (abort),
     .idle_stopped   (idle_stopped),
+    .producing      (producing),
     .frame_beam     (frame_beam),
     .frame_modcod   (frame_modcod),
     .frame_short    (frame_short),

@@ -26,6 +26,7 @@ module bbf_carrier_side (
   output logic [1:0]  accepted_count,
   output logic        stop_seen,
   input  logic        core_closing,
+  input  logic        core_producing,
   output logic        closed
 );
 
@@ -61,6 +62,7 @@ module bbf_carrier_side (
   logic        stop_q;
   logic [1:0]  stop_count_q;
   logic        stop_ack_q;
+  logic        fresh_q;        // no request accepted since reset
   logic        closed_q;
   logic        hold_q;
 
@@ -87,6 +89,7 @@ module bbf_carrier_side (
   logic [15:0] word;
   logic        pop_info;
   logic        pop_body;
+  logic        stop_wait;
   logic        stop_counting;
   logic        body_ready;
   logic        ready_d;
@@ -254,20 +257,30 @@ module bbf_carrier_side (
   // STOP AND CLOSE
   // The acknowledge waits four cycles after the last word, so the core sees
   // the last accepted request before it sees the stop.
-  assign stop_counting = (stop_req || stop_q) && !sending_q && !accept && !stop_ack_q;
+  // A committed frame in production before the first accept after reset is one
+  // that the reset cut. The count waits until the core has finished it, so the
+  // restart after the stop finds the core side idle.
+  assign stop_wait = fresh_q && core_producing;
+  assign stop_counting = (stop_req || stop_q) && !sending_q && !accept && !stop_ack_q && !stop_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_q <= 1'b0;
       stop_count_q <= '0;
       stop_ack_q <= 1'b0;
+      fresh_q <= 1'b1;
       closed_q <= 1'b1;
       hold_q <= 1'b0;
     end else begin
       if (stop_req) begin
         stop_q <= 1'b1;
       end
-      if (stop_counting) begin
+      if (accept) begin
+        fresh_q <= 1'b0;
+      end
+      if (stop_wait) begin
+        stop_count_q <= '0;
+      end else if (stop_counting) begin
         if (stop_count_q == STOP_LAST) begin
           stop_ack_q <= 1'b1;
         end else begin

@@ -29,6 +29,7 @@ module bbf_scheduler #(
   output logic       stopped,
   input  logic       abort,
   output logic       idle_stopped,
+  output logic       producing,
 
   // FRAME CONTROL
   output logic [4:0] frame_beam,
@@ -283,6 +284,16 @@ module bbf_scheduler #(
   assign packer_clear = discard || (state == ABORT_WAIT);
   assign packer_drop = dropping || abort;
   assign wb_valid = (state == WRITE_BACK) && frame_owned;
+
+  // COMMITTED FRAME IN PRODUCTION
+  // A copy of committed, which holds through the drop of a cut frame up to its
+  // write-back. It crosses to the carrier side, so it is a flop of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      producing <= 1'b0;
+    else
+      producing <= committed;
+  end
 
   // CLOCK STOP
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,8 @@ const
   PROGRESS: 0;
 
   -- Reviewed faults, for showing that the checks fire: 0 none, 1 pop beside a splice (R4),
-  -- 2 page freed before the head leaves it (R3), 3 stop overtakes request, 4 staging frees at once.
+  -- 2 page freed before the head leaves it (R3), 3 stop overtakes request, 4 staging frees at once,
+  -- 5 stop acknowledged while a cut frame is finished.
   FAULT: 0;
 
 type
@@ -492,6 +493,12 @@ end;
 
 -- CARRIER SIDE
 
+-- The carrier side sees this through a synchronizer. Only a frame cut by a carrier reset is finished in C_ABORTING.
+function finishing_cut(c: CarrierIndex): boolean;
+begin
+  return FAULT != 5 & core[c].state = C_ABORTING;
+end;
+
 ruleset c: CarrierIndex do
   rule "modulator requests a frame"
     side[c].state = S_IDLE & side[c].staged & !side[c].stop
@@ -520,9 +527,19 @@ ruleset c: CarrierIndex do
   begin
     disturbances := disturbances + 1;
     side[c].stop := true;
-    if side[c].state = S_IDLE then
+    if side[c].state = S_SENDING then
+      send(c, M_STOP);
+    elsif !finishing_cut(c) then
       side[c].state := S_STOPPED;
+      send(c, M_STOP);
     end;
+  end;
+
+  rule "carrier acknowledges a held stop"
+    side[c].state = S_IDLE & side[c].stop & !finishing_cut(c) & channel[c].count < CHANNEL_DEPTH
+  ==>
+  begin
+    side[c].state := S_STOPPED;
     send(c, M_STOP);
   end;
 
@@ -884,6 +901,9 @@ invariant "free list holds exactly its pages"
 
 invariant "queue chains hold exactly their pages"
   forall q: QueueIndex do queue_consistent(q) end;
+
+invariant "a stopped carrier finds no cut frame in production"
+  forall c: CarrierIndex do side[c].state = S_STOPPED -> core[c].state != C_ABORTING end;
 
 liveness "every committed unit can leave its queue"
   PROGRESS = 0
