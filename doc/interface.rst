@@ -617,9 +617,10 @@ At each packet boundary, with ``R`` bytes of the data field left:
    queue of the frame's beam that has a PDU in fragmentation (at most one of
    the two can), then class 0, then class 1. When the current queue has no
    PDU that the boundary can take (below), the next queue in the order
-   becomes current, and after the last the rest is padding. Class 0 is not served again in a frame once it
-   has been found without a PDU at a packet boundary. A resumed class-1 PDU is
-   therefore followed by class 0 and then class 1 again.
+   becomes current, and after the last the rest is padding. Class 0 is not
+   served again in a frame once it has been found without a PDU at a packet
+   boundary. A resumed class-1 PDU is therefore followed by class 0 and then
+   class 1 again.
 #. To resume a PDU with ``L`` bytes left, send the last fragment (``n = L``)
    if ``R >= 3 + L + 4``. Otherwise, if ``R >= 4`` and ``L >= 2``, send a middle
    fragment with ``n = min(R - 3, L - 1)``. Otherwise the rest is padding.

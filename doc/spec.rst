@@ -371,8 +371,8 @@ word before its write arrived.
 
 A PDU is dropped in flight when its word count or eop empty count does not
 match its length, or when a decoder reset falls before its eop word has
-transferred (``in_flush``). Its pages return by one chain free, and the queue tail stays at
-the last committed PDU. The link of the committed tail page may still point
+transferred (``in_flush``). Its pages return by one chain free, and the queue
+tail stays at the last committed PDU. The link of the committed tail page may still point
 into the freed chain. This is harmless because no carrier follows a link beyond
 committed data and the writer rewrites that link at its next page crossing.
 
@@ -433,9 +433,8 @@ not with the live tail. Two registers per class hold it, ``pending`` and
 cycles ``settled`` takes ``pending`` and ``pending`` takes the live tail. A
 PDU committed after the frame start is therefore seen from 34 to 65 cycles
 after its commit, and the PDUs committed before the frame start are seen at
-once, because the reader fetches them during its jump. The compare stays
-registered and now starts from flops instead of the beam mux of the queue
-tails. The cost is 57 flops per carrier.
+once, because the reader fetches them during its jump. The compare is
+registered and starts from flops, not from the beam mux of the queue tails. The cost is 57 flops per carrier.
 
 The settled tail is needed because the decision has no exit while it waits
 for the reader head. Once the reader has caught up with its queue, every later
@@ -643,8 +642,9 @@ FIFO is therefore reset as a unit by a flush handshake between its two sides.
      - Set by the side's own domain reset (asynchronously), by ``hold``, or
        when the synchronized peer ``request`` is 1. On the core side of the
        ingress FIFOs (``DRAIN``) the request must have been 1 for two cycles
-       and both FIFOs and the writer's input stages must be empty. Cleared once ``seen`` has
-       been 1 for two cycles and the synchronized peer ``request`` is 0.
+       and both FIFOs and the writer's input stages must be empty. Cleared
+       once ``seen`` has been 1 for two cycles and the synchronized peer
+       ``request`` is 0.
    * - ``seen``
      - Set in flush when the synchronized peer ``cleared`` is 1. Cleared on
        entry to the flush and while ``hold`` is 1.
@@ -1525,8 +1525,8 @@ without it.
      - no error
 
 The search times exclude the progress passes. The whole ``make model``, fault
-runs included, took under 7 minutes. To show that the checks can fail, each model can switch a
-reviewed fault back on, and ``make model`` requires an error trace from every
+runs included, took under 7 minutes. To show that the checks can fail, each
+model can switch a reviewed fault back on, and ``make model`` requires an error trace from every
 one of them:
 
 .. list-table::
