@@ -107,7 +107,11 @@
       "+test=fill",
       "+test=fragments",
       "+test=ownership",
-      "+test=long_frames"
+      "+test=long_frames",
+      "+test=reset_dec_eop",
+      "+test=fill_gap",
+      "+test=odd_frames",
+      "+test=restart_after_stop"
     ]
   },
   "spec": "doc/spec.rst",
