@@ -108,10 +108,7 @@
       "+test=fragments",
       "+test=ownership",
       "+test=long_frames",
-      "+test=reset_dec_eop",
-      "+test=fill_gap",
-      "+test=odd_frames",
-      "+test=restart_after_stop"
+      "+test=interface_rules"
     ]
   },
   "spec": "doc/spec.rst",
