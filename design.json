@@ -107,7 +107,8 @@
       "+test=fill",
       "+test=fragments",
       "+test=ownership",
-      "+test=long_frames"
+      "+test=long_frames",
+      "+test=interface_rules"
     ]
   },
   "spec": "doc/spec.rst",
