@@ -144,7 +144,8 @@ layout covers are in run records c2 and f1.
        against 1.76 needed, and the FIFO is empty after about 130 cycles.
      - serious
      - The class order is fixed per frame: a cut PDU, then class 0 until it
-       has no committed PDU at a packet boundary, then class 1, then padding.
+       has no PDU that a packet boundary can take, then class 1, then
+       padding.
      - workload (word rate within frames), fragments
    * - P2
      - A stopped or held-in-reset carrier stalls a core reset. The core side
