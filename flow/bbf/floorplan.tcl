@@ -34,6 +34,12 @@ set site_width 0.46
 set row_height 2.72
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+# Rows come off until the die is within the outline limit, which raises the starting
+# utilization a little above the target.
+while {($core_width + 2 * $core_margin_x) * ($core_height + 2 * $core_margin_y) > $max_die_area} {
+  set core_height [expr {$core_height - $row_height}]
+  set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+}
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 

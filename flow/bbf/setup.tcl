@@ -22,6 +22,8 @@ set_thread_count $threads
 
 # FLOORPLAN
 set utilization 0.45
+# The specification's outline limit, which caps the core that the utilization gives
+set max_die_area 7100000.0
 set aspect 1.6
 set site unithd
 set core_margin_x 10.12
