@@ -433,3 +433,24 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 792,930
      - k9_clock_macros_signoff.rst
+   * - k10
+     - 032033d, from an empty build folder
+     - first ECO round, cut off when its machine was shut down; no database kept
+     - -0.291 (global route)
+     - -0.36
+     -
+     - 0
+     - 0
+     -
+     - k11_port_faults_build.rst
+   * - k11
+     - 67b522c, from an empty build folder
+     - make signoff: SIGNOFF FAIL on goals alone (die 7,115,403 um2, limit 7.1e6); 28 checks
+       passed; clock_targets missed (core_clk 5.017 / 1.036 ns, scan_clk 5.095 / 1.408 ns)
+     - +0.351 (sign-off)
+     -
+     - +0.030
+     - 0
+     - 0
+     - 805,224
+     - k11_port_faults_build.rst
