@@ -23,7 +23,10 @@ save_stage grid
 
 # GLOBAL PLACEMENT
 # Each timing-driven pass runs a full repair_design, which takes minutes at this size, so the
-# nets are weighted once, at 30% overflow.
+# nets are weighted once, at 20% overflow. The routability iterations end at 30% overflow and
+# revert the placement to a snapshot from before them; a timing-driven pass at 30% could fall
+# among them, and the snapshot then lacked the buffers that its repair had kept, which spread
+# the cells over the die (run k12).
 # The placement is also routability-driven: cells are inflated where the estimated routing
 # demand exceeds the tracks. Without it the logic above bank 2 and under the link macro, where
 # both macros' pin edges face one 185 um channel, left the global route 62 overflowing edges
@@ -32,7 +35,7 @@ save_stage grid
 # estimates, and the extraction -7.73 ns (run g2). With it, trial t2 routed with no overflow
 # and 4 detoured nets, and the estimate read -1.67 ns (run g3).
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {30} \
+global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {20} \
   -density $place_density -pad_left 1 -pad_right 1
 
 # The partial blockages over the channels steer the global placer only. The detailed placer
