@@ -454,3 +454,14 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 805,224
      - k11_port_faults_build.rst
+   * - k12
+     - 34879c7, from an empty build folder
+     - clock stage, stopped: global placement spread the cells over the die when a routability
+       iteration reverted a timing-driven repair
+     - -15.279 (clock stage)
+     -
+     -
+     -
+     -
+     - 1,315,829 (clock stage)
+     - k12_outline_cap_build.rst
