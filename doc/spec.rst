@@ -949,9 +949,12 @@ to the 38,000 taken here. The tap count is an estimate until the floorplan,
 whose figures are in the run records.
 
 As built, the floorplan script sizes the core from the synthesized cells, each
-flop at the area of its scan twin, and the macros: 3,342.36 x 2,088.96 um, in a
-die of 3,362.60 x 2,110.72 um (7,097,510 um2, under the outline goal of
-7,100,000 um2 that joined the limits at RTL freeze). The clock pins
+flop at the area of its scan twin, and the macros, and then takes rows off
+until the die is within the outline goal of 7,100,000 um2 that joined the
+limits at RTL freeze. The cells of the RTL as it now stands need 769.24 rows
+at 45%, so the cap sets the core: 768 rows, 3,342.36 x 2,088.96 um, in a die
+of 3,362.60 x 2,110.72 um (7,097,510 um2), at 45.14% by the grid stage's count
+(runs k11 and k12). The clock pins
 ``core_clk`` and ``scan_clk`` sit on the south edge at 0.655 of the die width
 (x = 2,203 um), where the farthest core register is nearest once a carrier
 gate's delay is counted as 1.3 mm of trunk (run c4), and the scan pin pairs
