@@ -953,7 +953,7 @@ flop at the area of its scan twin, and the macros, and then takes rows off
 until the die is within the outline goal of 7,100,000 um2 that joined the
 limits at RTL freeze. The cells of the RTL as it now stands need 769.24 rows
 at 45%, so the cap sets the core: 768 rows, 3,342.36 x 2,088.96 um, in a die
-of 3,362.60 x 2,110.72 um (7,097,510 um2), at 45.14% by the grid stage's count
+of 3,362.60 x 2,110.72 um (7,097,507 um2), at 45.14% by the grid stage's count
 (runs k11 and k12). The clock pins
 ``core_clk`` and ``scan_clk`` sit on the south edge at 0.655 of the die width
 (x = 2,203 um), where the farthest core register is nearest once a carrier
