@@ -9,20 +9,28 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run k8 (the GDS of run k7)](runs/k7_route.png)
+![Routed design, run k11](runs/k11_route.png)
 
-The figures below come from the release 1.1 build, run k8 (`runs/k8_release_build.rst`):
-one `make signoff` at commit ad4b5f0 (tag `v1.1`) from a clean checkout and an empty build
-folder. It wrote byte for byte the databases of run k7 (`runs/k7_release_run.rst`), which had
-run the ECO rounds of the same commit on run k6's detailed route, with the same extractions,
-views and `runs/signoff.csv`, so the notes and documents written from k7 describe k8 as well.
-The sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF PASS** with 29
-checks passed, and `signoff run signoff/bbf.toml --release` on the same build gave SIGNOFF PASS
-with 30 checks passed. Of the project's own
-scripts, scan_shift and xcheck pass and clock_targets misses insertion and skew on core_clk and
-scan_clk, which stands in `signoff/pending` with its figures and cause. The project counts the
-block as signed off only when its own scripts pass too, so **the block is not signed off on that
-one target**; the hand-off views and the tag come from this build all the same.
+The RTL is at commit 3a4c76f: release 1.1's with four faults at the ports mended
+(`runs/k11_port_faults_build.rst`). Its latest complete layout is run k11, one `make signoff`
+at commit 67b522c from a clean checkout and an empty build folder, and the layout figures below
+are k11's. The sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF FAIL**:
+28 checks passed and `goals` failed on the die area alone, 7,115,403 um2 against the
+specification's 7.1e6, because the mends' cells took the core at 45% to one row more than
+release 1.1. Of the project's own scripts, scan_shift passes and clock_targets misses on
+core_clk and scan_clk (listed in `signoff/pending`). **The layout of the mended RTL is
+therefore not signed off.**
+
+Main's flow after k11 caps the core at the die-area limit (commit 34879c7, 768 rows, release
+1.1's outline, a die of 7,097,507 um2) and weights the nets for timing after the routability
+iterations of global placement (commit 839d0d8): run k12, with the cap alone, spread its cells
+over the die when a routability iteration undid a timing repair
+(`runs/k12_outline_cap_build.rst`). Run k13, a full build of that flow at 839d0d8, stopped in its route stage when an incremental global route ended congested; commit 8fedfab routes again in full in that case, and k13 went on from its route stage at that commit (`runs/k13_signoff_build.rst`).
+
+Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) passed the sign-off
+command (SIGNOFF PASS, 29 checks, and 30 with `--release`) and is the last layout to pass it,
+with the RTL before the four mends; its hand-off views, pin order, clock and reset map and
+integration notes (written from k7, the same databases) describe that release, not k11.
 
 The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
 port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
@@ -31,114 +39,117 @@ with met1 pins kept off the detailed router's grid lines (run a1), clock trees, 
 hold, a route stage that repairs on those estimates with a 10% met3 reserve and then on the
 global routes (runs g1 and g3), a detailed route in a stage of its own, two ECO rounds on the
 extracted design, fill and GDS. The core clock tree has a copy of its carrier's clock gate
-beside every gated leaf, taps grouped by halving and trunk side branches on drivers of their
-own (run c5). Each ECO round repairs on the earlier extraction read back net by net (run e4),
-and its last setup figure was the sign-off's within 1 ps in k6 and 22 ps in k7. The RTL is frozen
-at commit 1b09e89. Power and IR drop rest on the typical-only SRAM views and are estimates, as
-are the paths that touch an SRAM.
+beside every gated leaf, taps grouped by halving, trunk side branches on drivers of their
+own (run c5), and tap groups and trunk edges kept off the macros (run c6). Each ECO round
+repairs on the earlier extraction read back net by net (run e4); round two's last setup
+figure was the sign-off's within 24 ps in k11. Power and IR drop rest on the typical-only
+SRAM views and are estimates, as are the paths that touch an SRAM.
 
-Main after the tag holds the clock stage of run c6 (`runs/c6_clock_macros.rst`), which keeps
-tap groups and trunk edges off the macros. Run k9 (`runs/k9_clock_macros_signoff.rst`) took
-it through the ECO rounds and the sign-off command from c6's detailed route at commit 207a9af:
-SIGNOFF PASS with 29 checks, setup +0.113 ns, core_clk 4.814 / 0.670 ns and scan_clk 4.880 /
-1.123 ns. It has not been built from an empty folder, so it is not a release.
+No ECO script or metal patch was made for an earlier layout of this RTL: k11 is a full build,
+and its ECO rounds are the flow's own scripted stages.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.083 ns at ss (k6: +0.139 ns, k3: +0.018 ns) | k8, sign-off |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | k8 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k8 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met | k8 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.031 ns at ff | k8 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k8 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k8 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k8 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | core_clk 0.97 ns, dec 0.07, moda 0.10, modb 0.12, scan_clk 1.34 ns (extracted, ss, `scripts/clock_targets.tcl`; k3: 0.94 and 1.28) | k8 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | core_clk 4.88 ns, dec 1.91, moda 1.94, modb 2.10, scan_clk 4.94 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k3: 5.12 and 5.18) | k8 |
-| Clock-pin edge | 150 ps at tt | met: 109.57 ps at worst (k3: 112.86 ps) | k8 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | k8 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes (k6: one pin 0.86 fF over, mended in commit ad4b5f0) | k8 |
-| Starting utilization | 45% | 45.06% with taps before placement, 47.74% routed | k8 |
-| Outline | 1.6:1, long side east-west | core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 | k8 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k8 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.86% on VDD, 0.88% on VSS (estimate; 187.2 mW in all, estimate) | k8 |
-| Placed cells | about 38,000 | 37,730 logic cells in the sign-off command's count; 40,884 from synthesis | k8 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.351 ns at ss (k8: +0.083 ns) | k11, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k11 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k11 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k11 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.030 ns at ff | k11 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k11 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k11 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k11 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | **missed**: core_clk 1.04 ns, dec 0.05, moda 0.08, modb 0.06, scan_clk 1.41 ns (extracted, ss, `scripts/clock_targets.tcl`; k8: 0.97 and 1.34) | k11 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | **missed**: core_clk 5.02 ns, dec 1.98, moda 1.91, modb 1.84, scan_clk 5.10 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k8: 4.88 and 4.94) | k11 |
+| Clock-pin edge | 150 ps at tt | met: 97.4 ps at worst (k8: 109.57 ps) | k11 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k11 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes | k11 |
+| Starting utilization | 45% | 45.03% with taps before placement, 47.81% routed (main's capped core: 45.14%, run k12) | k11 |
+| Outline | 1.6:1, long side east-west, die at most 7.1e6 um2 | **missed in k11**: core 3346.50 x 2091.68 um (1.600), die 7,115,403 um2; main's capped core is 3342.36 x 2088.96 um, die 7,097,507 um2 (k12, placed only) | k11 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k11 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.85% on VDD, 0.86% on VSS (estimate; 188.1 mW in all, estimate) | k11 |
+| Placed cells | about 38,000 | 38,769 logic cells in the sign-off command's count; 41,967 from synthesis | k11 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
 | Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
-| Restart to ready | at most 64 cycles | 41 (carrier A), 42 (carrier B) | bench, workload |
+| Restart to ready | at most 64 cycles | 40 (carrier A), 44 (carrier B) | bench, workload |
 | Stops and restarts per carrier | at least 10 | 11 | bench, workload |
-| PDUs lost, repeated, reordered or corrupted | 0 | 0; 8 PDUs cut at a stop, resumed and CRC-checked | bench, workload |
+| PDUs lost, repeated, reordered or corrupted | 0 | 0; 6 PDUs cut at a stop, resumed and CRC-checked | bench, workload |
 
 ## Closed and open
 
 Closed:
 
-- RTL of every unit at full size (`NUM_BEAMS` = 12), frozen at 1b09e89.
-- Testbench: every run passes on the RTL (18 of 18 bench items); mutants 26 of 30 over all
+- RTL of every unit at full size (`NUM_BEAMS` = 12), at commit 3a4c76f. Four faults at the
+  ports of release 1.1's RTL are mended at their causes (`runs/k11_port_faults_build.rst`): a
+  PDU or command whose eop word was accepted just before a decoder reset is kept, one-byte PDUs
+  leave no gap in a frame, `*_req_ready` is high again at e + 1 after a frame of an odd word
+  count, and the restart after a stop that came while the core side finished a cut frame meets
+  64 cycles. The interface and the specification state the new behaviour.
+- Testbench: every run passes on the RTL (19 of 19 bench items), with a test for each of the
+  four faults that fails on release 1.1's RTL (`interface_rules`); mutants 26 of 30 over all
   modules and 20 of 20 in control logic, the four survivors argued equivalent in run b2;
-  coverage 99.1% of lines and 97.1% of branches (all in CI).
-- Floorplan, power grid, taps, scan chains (16, one clock domain each), placement,
-  clock trees, routing, ECO rounds on the extracted design, fill and GDS from `make gds`.
-- Sign-off of the release build k8 (one `make signoff` at commit ad4b5f0 from an empty build
-  folder, the same databases as k7): SIGNOFF PASS, 29 checks (lock, design, size, structure,
-  bench, coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (22
-  of 22), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc,
-  routing, ir, lvs, drc with the kit deck, clocks, goals), and `--release` on the same build
-  SIGNOFF PASS with 30. `runs/signoff.csv` holds the recorded figures of k8, which are k7's.
-- Timing in both modes at ss, tt and ff: setup, hold, recovery and removal (k8).
-- Slew, capacitance and the clock-pin edge at every corner in both modes (k8).
-- ECO rounds: each round's last figure, on the earlier extraction read back net by net, was
-  the sign-off's within 1 ps in k6 and 22 ps in k7 (run e4; k3's round was 0.23 ns
-  optimistic); no detailed route stopped on a pin without an access point in k5 to k9,
-  since placement keeps met1 pins off the router's grid lines (run a1); both rounds end at 0
-  router markers and 0 antenna nets.
-- Antennas and the kit's DRC deck.
-- Scan shift simulation through all sixteen chains of k8's final netlist (16 passed; the
-  self-test with one tied scan input fails one chain).
+  coverage 99.1% of lines and 95.7% of branches (all in CI). A copy of the RTL at `NUM_BEAMS`
+  24 passed all twelve bench runs once, outside make.
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
-- Clock skew and insertion of dec_clk, moda_clk and modb_clk.
-- Hand-off views of k8 (`make views`, in `build/bbf/views`): GDS, abstract LEF, Liberty at ss
-  and ff, both netlists, SPEF at ss, tt and ff, each mode's SDC at ss and at ff, each written in
-  a session of its own corner. `make views-check` read them back and passed (`doc/integration.rst`,
-  Views). Pin order, clock map and integration notes were written from k7; on k8, `make
-  pin-order` and `make clock-map` gave the same tables, and the views are the same files.
-- CI time: the CI run of the last landing (commit 207a9af) passed in 1,052 s, within the aim
-  of 20 minutes.
+- In k11, every check of the sign-off command but `goals`: lock, design, size, structure,
+  bench, coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (24
+  of 24), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc,
+  routing, ir, lvs, drc with the kit deck and clocks. Timing in both modes at ss, tt and ff
+  (setup, hold, recovery and removal), slew, capacitance and the clock-pin edge.
+- Scan shift simulation through all sixteen chains of k11's final netlist (16 passed; the
+  self-test with one tied scan input fails one chain).
+- Clock skew and insertion of dec_clk, moda_clk and modb_clk (k11).
+- The clock stage of run c6 built from an empty folder (k11).
+- ECO rounds: round two's last figure, on the earlier extraction read back net by net, was the
+  sign-off's within 24 ps in k11; no detailed route stopped on a pin without an access point in
+  k5 to k11, since placement keeps met1 pins off the router's grid lines (run a1); both rounds
+  end at 0 router markers and 0 antenna nets.
+- CI time: the CI run of the last landing (commit 9e777ed) passed in 997 s, within the aim of
+  20 minutes. A dry run of `.ci/run` on a clean clone of 67b522c, at 3 threads beside a layout
+  run, exited 0 after 23 minutes.
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- The block is not signed off on the project's own clock target, although the sign-off
-  command passes; tag `v1.1` marks the release build all the same, as the release plan
-  provides for a target still missed.
-- core_clk and scan_clk insertion 4.88 and 4.94 ns against 3.5 and 3.0 ns, skew 0.97 and 1.34 ns
-  against 0.6 and 0.5 ns on k8's extraction (`scripts/clock_targets.tcl`, SRAM clock pins
-  counted; k3: 5.12 and 5.18 ns, 0.94 and 1.28 ns). This target has missed in every run (t1,
-  c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k9, c5, c6); the budget in `doc/spec.rst`
-  (Timing budgets) and runs c4, c5 and c6 give the cause per segment. By that budget scan_clk
-  cannot reach 3.0 ns through the core tree of this floorplan.
-- The clock stage's estimate misses the wires that detour round the banks: 0.66 ns on the
-  latest core path of run k5. Run c6 cut that to 0.18 ns, and run k9 took its clock stage, which
-  is on main after `v1.1`, through the ECO rounds and the sign-off command (SIGNOFF PASS,
-  core_clk skew 0.670 ns against 0.971 in k8, insertion 4.814 ns). It has not been built from an
-  empty folder. The latest core sink is still a leaf that the clock stage delayed by 1.34 ns of
-  balance cells on its estimate.
-- In k9 the ECO's read-back was 0.104 ns optimistic on the worst path at the end of round two
-  (+0.218 against +0.113 ns), where k6 and k7 read within 22 ps: the round rewired a 1 mm net
-  on that path, whose estimate then read 111 fF of load against 157 fF extracted. The read-back
-  keeps the extraction only for nets whose pins are unchanged; not fixed. One of k9's antenna buffers went on
-  a clock net (ahead of `rd_b_rdata[23]_reg/CLK`), since the antenna step does not tell clock
-  pins from data pins.
-- The first ECO round still spends three antenna rounds (152, 33 and 8 nets in k7, cause in
-  run a1), and its leftover nets take antenna buffers.
-- 737 cells drive no load in k8's final database. 721 are the tree builder's dummy loads
-  (`clkload*`, inverters and buffers up to bufinv_16 on the leaf nets), which the clock stage
-  keeps although it rebuilds the tree above the leaves and balances the leaves with delay cells.
+- **The layout of the mended RTL is not signed off.** k11 fails the die-area goal (7,115,403
+  against 7.1e6 um2). Main's flow caps the core at the limit and moves the timing-driven pass of
+  global placement after the routability iterations; run k13 is the first build of that flow, and it has not reached sign-off (`runs/k13_signoff_build.rst`).
+- With the capped core, the starting utilization is 45.14% by the grid stage's count, since a
+  core at exactly 45% would need about 7.12e6 um2 of die with the mended RTL.
+- The block is not signed off on the project's own clock target either. In k11, core_clk
+  insertion 5.02 ns against 3.5 and skew 1.04 ns against 0.6, scan_clk 5.10 and 1.41 ns against
+  3.0 and 0.5 (k9, the same clock stage on k6's placement: 4.81 / 0.67 and 4.88 / 1.12 ns). This
+  target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k11, c5, c6);
+  the budget in `doc/spec.rst` (Timing budgets) and runs c4, c5 and c6 give the cause per
+  segment. By that budget scan_clk cannot reach 3.0 ns through the core tree of this floorplan.
+- The ECO's read-back is optimistic after round one: in k11 it read +0.312 ns where the next
+  extraction read +0.15 ns, as in k9. The read-back keeps the extraction only for nets whose
+  pins are unchanged, so a rewired net on a detour is read light. Round two ended within 24 ps
+  of sign-off in k11; not fixed.
+- The first ECO round still spends three antenna rounds (167, 21 and 4 nets in k11, cause in
+  run a1), and its leftover nets take antenna buffers, which the antenna step may put on a
+  clock net (k9).
+- 768 cells drive no load in k11's final database: 752 are the tree builder's dummy loads
+  (`clkload*`), which the clock stage keeps although it rebuilds the tree above the leaves, and
   16 are the buf_4 cells that synthesis put on the tied-low `scan_out` ports, left without load
   once the chains drive those ports. Neither is removed yet.
+- Coverage of branches fell from 97.1% to 95.7% with the mends: the writer's input-stage hold
+  branches (`s1_open`, `s1_advance`), which the decoder-reset flush no longer reaches, and the
+  `else` branches of `if (advance)` in `bbf_gse_encap` are not hit by any test.
+- Weaknesses of the four new tests, listed in `runs/k11_port_faults_build.rst`: the decoder
+  reset test sends to beam 0, class 0 only and cuts no multi-word configuration packet; the
+  restart test runs on carrier B only and the gap test on carrier A only, with random arrivals;
+  the e + 1 ready edge is checked only in the odd-frame test; `NUM_BEAMS` 24 is not in the
+  sign-off bench.
+- By reasoning, the stop hold of the restart mend has a margin of about 9 to 22 ns when a frame
+  request is accepted in the last cycle before a one-cycle carrier reset; no test covers it.
+- The fill rule that removed the gap offers a PDU committed during a frame 34 to 65 core cycles
+  after its commit (interface, fill rules); the bench does not measure that bound.
+- The pin order, clock and reset map and integration notes in `doc/` are release 1.1's (run
+  k7) and were not rewritten from k11. On k11, `make views` and `make views-check` ran and
+  passed, but a build that fails the die-area goal is no hand-off.
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
@@ -156,7 +167,8 @@ SDCs, `signoff run --early` runs on it, and `scripts/check_floorplan.tcl` holds 
 floorplan and scan targets. Port buffers, repair and detailed placement are the next stage
 (`make place`) and stay out of CI. A clean run of commit 4926bc5 took 37 minutes at 4 threads
 (`CI_THREADS=4`), most of it timing-driven global placement (15 minutes) and chain stitching
-(6 minutes, since cut to seconds by commit 9762e8b). CI's own setting is 15 threads.
+(6 minutes, since cut to seconds by commit 9762e8b); one of commit 67b522c took 23 minutes at 3
+threads, beside a layout run. CI's own setting is 15 threads.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, global
 placement, placement, clock trees, shift-mode hold, routing, two ECO rounds, fill, GDS) and
