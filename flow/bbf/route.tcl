@@ -71,11 +71,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "incremental global route ended with congestion ($message): routing again in full"
-  global_route -congestion_report_file $build_dir/congestion_final.rpt -allow_congestion -verbose
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
