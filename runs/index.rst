@@ -465,3 +465,14 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      - 1,315,829 (clock stage)
      - k12_outline_cap_build.rst
+   * - k13
+     - 839d0d8, from an empty build folder
+     - route stage, stopped on EST-0005 after an incremental global route ended congested; three
+       trials of the route stage
+     - +0.007 (clock stage)
+     -
+     -
+     - 1 cell
+     -
+     - 850,999 (clock stage)
+     - k13_signoff_build.rst

@@ -39,6 +39,24 @@ route congested, and the stage stopped::
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
     Error: route.tcl, 68 EST-0005
 
-In k11 no incremental route ended congested. Commit 8fedfab routes the design again in full
-when the estimate finds no routes, and k13 went on from its route stage at that commit (``make
-signoff`` again in the same clone, with every earlier stage up to date).
+In k11 no incremental route ended congested. The error comes from the last legalization
+(``legalize`` on global-route parasitics): its incremental route ends congested and the
+estimate that follows finds no routes. Four trials, each the route stage alone on k13's clock
+stage, did not get past it:
+
+- commit 8fedfab routed again in full when the estimate after the stage's last legalization
+  failed; the stage stopped before that point, inside the legalization (reverted in 976c342);
+- a copy that caught a failed estimate right after ``global_route -end_incremental`` and then
+  routed in full stopped at the same call without reaching the catch;
+- a copy that switched the estimate to placement parasitics before ``global_route
+  -end_incremental`` stopped the same way, and so did one that caught an error of ``global_route
+  -end_incremental`` itself.
+
+None of the catches printed its message, so where in the legalization the failing estimate is
+made was not found. The next step is to keep the incremental route from ending congested, at
+the cell named above, rather than to catch the error.
+
+k13 therefore has no routed database, and no full build of main's flow has reached sign-off.
+The congested cell lies on the top edge of bank 6, where the capped core is one row shorter
+than k11's; whether the cap, the later timing-driven pass or neither brought that net
+there was not traced.

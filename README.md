@@ -25,7 +25,10 @@ Main's flow after k11 caps the core at the die-area limit (commit 34879c7, 768 r
 1.1's outline, a die of 7,097,507 um2) and weights the nets for timing after the routability
 iterations of global placement (commit 839d0d8): run k12, with the cap alone, spread its cells
 over the die when a routability iteration undid a timing repair
-(`runs/k12_outline_cap_build.rst`). Run k13, a full build of that flow at 839d0d8, stopped in its route stage when an incremental global route ended congested; commit 8fedfab routes again in full in that case, and k13 went on from its route stage at that commit (`runs/k13_signoff_build.rst`).
+(`runs/k12_outline_cap_build.rst`). Run k13, the first full build of that flow
+(839d0d8), placed cleanly (clock stage slack +0.007 ns) but stopped in its route stage on
+EST-0005, after an incremental global route ended congested on one cell at the edge of bank 6;
+trials of the route stage have not got past it (`runs/k13_signoff_build.rst`).
 
 Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) passed the sign-off
 command (SIGNOFF PASS, 29 checks, and 30 with `--release`) and is the last layout to pass it,
@@ -108,14 +111,15 @@ Closed:
   k5 to k11, since placement keeps met1 pins off the router's grid lines (run a1); both rounds
   end at 0 router markers and 0 antenna nets.
 - CI time: the CI run of the last landing (commit 9e777ed) passed in 997 s, within the aim of
-  20 minutes. A dry run of `.ci/run` on a clean clone of 67b522c, at 3 threads beside a layout
-  run, exited 0 after 23 minutes.
+  20 minutes. Dry runs of `.ci/run` on clean clones at 3 threads, beside layout runs, exited 0
+  after 23 minutes (67b522c) and 19 minutes (839d0d8, whose flow main holds).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
 - **The layout of the mended RTL is not signed off.** k11 fails the die-area goal (7,115,403
   against 7.1e6 um2). Main's flow caps the core at the limit and moves the timing-driven pass of
-  global placement after the routability iterations; run k13 is the first build of that flow, and it has not reached sign-off (`runs/k13_signoff_build.rst`).
+  global placement after the routability iterations; run k13, the first build of that flow,
+  stops in its route stage (`runs/k13_signoff_build.rst`), so no layout of main's flow exists yet, and the sign-off of the mended RTL waits on it.
 - With the capped core, the starting utilization is 45.14% by the grid stage's count, since a
   core at exactly 45% would need about 7.12e6 um2 of die with the mended RTL.
 - The block is not signed off on the project's own clock target either. In k11, core_clk
@@ -168,7 +172,7 @@ floorplan and scan targets. Port buffers, repair and detailed placement are the 
 (`make place`) and stay out of CI. A clean run of commit 4926bc5 took 37 minutes at 4 threads
 (`CI_THREADS=4`), most of it timing-driven global placement (15 minutes) and chain stitching
 (6 minutes, since cut to seconds by commit 9762e8b); one of commit 67b522c took 23 minutes at 3
-threads, beside a layout run. CI's own setting is 15 threads.
+threads, beside a layout run, and one of 839d0d8 19 minutes. CI's own setting is 15 threads.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, global
 placement, placement, clock trees, shift-mode hold, routing, two ECO rounds, fill, GDS) and
