@@ -33,7 +33,8 @@ trials of the route stage have not got past it (`runs/k13_signoff_build.rst`).
 Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) passed the sign-off
 command (SIGNOFF PASS, 29 checks, and 30 with `--release`) and is the last layout to pass it,
 with the RTL before the four mends; its hand-off views, pin order, clock and reset map and
-integration notes (written from k7, the same databases) describe that release, not k11.
+integration notes (written from k7, the same databases) describe that release, not k11, and
+`runs/signoff.csv` still holds the figures that the sign-off command recorded for it.
 
 The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
 port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
