@@ -7,9 +7,14 @@ load_stage shift_hold
 # makes. Made outside it on placement estimates, a new net crashed the router's callback in
 # the detailed placement that followed (run g1).
 proc legalize {{repair {}} {parasitics -placement}} {
-  global_route -start_incremental
+  # The estimate comes before the incremental route starts: once an incremental route has
+  # ended congested, starting the next one leaves no routes to estimate from (EST-0005, run
+  # k13).
   if {$repair ne ""} {
     estimate_parasitics $parasitics
+  }
+  global_route -start_incremental
+  if {$repair ne ""} {
     uplevel #0 $repair
   }
   set_cell_padding
