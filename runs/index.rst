@@ -466,13 +466,15 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 1,315,829 (clock stage)
      - k12_outline_cap_build.rst
    * - k13
-     - 839d0d8, from an empty build folder
-     - route stage, stopped on EST-0005 after an incremental global route ended congested; three
-       trials of the route stage
-     - +0.007 (clock stage)
-     -
+     - 839d0d8, from an empty build folder; from the route stage at bd03f37
+     - route stage stopped on EST-0005 after an incremental global route ended congested; five
+       trials of the route stage, the fifth (bd03f37) ran to its end; detailed route 0 markers,
+       extraction -2.58, first ECO round's repair -0.158 on the read-back; stopped at landing in
+       that round's antenna repair
+     - -3.40 (global route)
+     - -3.53
      -
      - 1 cell
      -
-     - 850,999 (clock stage)
+     - 876,371 (global route)
      - k13_signoff_build.rst

@@ -27,8 +27,10 @@ iterations of global placement (commit 839d0d8): run k12, with the cap alone, sp
 over the die when a routability iteration undid a timing repair
 (`runs/k12_outline_cap_build.rst`). Run k13, the first full build of that flow
 (839d0d8), placed cleanly (clock stage slack +0.007 ns) but stopped in its route stage on
-EST-0005, after an incremental global route ended congested on one cell at the edge of bank 6;
-trials of the route stage have not got past it (`runs/k13_signoff_build.rst`).
+EST-0005, after an incremental global route ended congested on one cell at the edge of bank 6.
+Commit bd03f37 estimates before each incremental route starts; with it k13's route stage ran to
+its end, reading -3.40 ns on global routes (k11: -0.29 ns), and k13 went on into its detailed
+route (`runs/k13_signoff_build.rst`). Its detailed route ended at 0 router markers, its slow extraction read -2.58 ns, and its first ECO round's repair reached -0.158 ns on the extraction read back; the run was stopped in that round's antenna repair when this work was landed.
 
 Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) passed the sign-off
 command (SIGNOFF PASS, 29 checks, and 30 with `--release`) and is the last layout to pass it,
@@ -113,14 +115,19 @@ Closed:
   end at 0 router markers and 0 antenna nets.
 - CI time: the CI run of the last landing (commit 9e777ed) passed in 997 s, within the aim of
   20 minutes. Dry runs of `.ci/run` on clean clones at 3 threads, beside layout runs, exited 0
-  after 23 minutes (67b522c) and 19 minutes (839d0d8, whose flow main holds).
+  after 23 minutes (67b522c) and 19 minutes (839d0d8, whose stages up to global placement main holds).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
 - **The layout of the mended RTL is not signed off.** k11 fails the die-area goal (7,115,403
   against 7.1e6 um2). Main's flow caps the core at the limit and moves the timing-driven pass of
-  global placement after the routability iterations; run k13, the first build of that flow,
-  stops in its route stage (`runs/k13_signoff_build.rst`), so no layout of main's flow exists yet, and the sign-off of the mended RTL waits on it.
+  global placement after the routability iterations, and its route stage survives an incremental
+  global route that ends congested. Run k13, the first build of that flow, reached its first ECO round before it was stopped (detailed route at 0 router markers, extraction
+  -2.58 ns, the round's repair -0.158 ns on the read-back)
+  (`runs/k13_signoff_build.rst`), so no layout of main's flow has been signed off yet, and
+  the sign-off of the mended RTL waits on it. k13's route stage read -3.40 ns on global routes
+  against k11's -0.29 ns (-1.83 ns on a full global route of its database, a bank read path
+  through a 0.76 pF repeater net); not traced further.
 - With the capped core, the starting utilization is 45.14% by the grid stage's count, since a
   core at exactly 45% would need about 7.12e6 um2 of die with the mended RTL.
 - The block is not signed off on the project's own clock target either. In k11, core_clk
