@@ -99,7 +99,9 @@ layout covers are in run records c2 and f1.
      - Saturated class 0 strands a cut class-1 PDU, and its reassembly times
        out.
      - minor
-     - A PDU in fragmentation is resumed first within its beam.
+     - A PDU in fragmentation is resumed first within its queue, and while
+       class 1 has one, a class-0 PDU that does not fit whole is not cut and
+       class 1 becomes current.
      - fragments (class 1 cut while class 0 is saturated)
    * - R12
      - The core sized without tap cells starts at 46% instead of 45%.
@@ -143,9 +145,9 @@ layout covers are in run records c2 and f1.
        every 24 cycles over a class-1 backlog give about 0.8 bytes a cycle
        against 1.76 needed, and the FIFO is empty after about 130 cycles.
      - serious
-     - The class order is fixed per frame: a cut PDU, then class 0 until it
-       has no PDU that a packet boundary can take, then class 1, then
-       padding.
+     - The class order is fixed per frame: class 0 until it has no PDU that
+       a packet boundary can take, then class 1, then padding, each queue
+       resuming its cut PDU first. A frame switches queue at most once.
      - workload (word rate within frames), fragments
    * - P2
      - A stopped or held-in-reset carrier stalls a core reset. The core side

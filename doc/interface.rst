@@ -613,14 +613,17 @@ Fill rules
 
 At each packet boundary, with ``R`` bytes of the data field left:
 
-#. The queue is the current queue in a fixed order for the frame: first the
-   queue of the frame's beam that has a PDU in fragmentation (at most one of
-   the two can), then class 0, then class 1. When the current queue has no
-   PDU that the boundary can take (below), the next queue in the order
-   becomes current, and after the last the rest is padding. Class 0 is not
-   served again in a frame once it has been found without a PDU at a packet
-   boundary. A resumed class-1 PDU is therefore followed by class 0 and then
-   class 1 again.
+#. The queue is the current queue in a fixed order for the frame: class 0,
+   then class 1. A queue that has a PDU in fragmentation (at most one of the
+   beam's two can) resumes it as its first packet in the frame. When the
+   current queue has no PDU that the boundary can take (below), the next
+   queue in the order becomes current, and after the last the rest is
+   padding. Class 0 is not served again in a frame once it has been found
+   without a PDU at a packet boundary. While class 1 has a PDU in
+   fragmentation, a class-0 PDU that does not fit whole is not cut: class 1
+   becomes current instead, and that frame cuts no class-1 PDU, so the
+   class-0 PDU is cut in a later frame. A frame therefore switches queue at
+   most once.
 #. To resume a PDU with ``L`` bytes left, send the last fragment (``n = L``)
    if ``R >= 3 + L + 4``. Otherwise, if ``R >= 4`` and ``L >= 2``, send a middle
    fragment with ``n = min(R - 3, L - 1)``. Otherwise the rest is padding.
@@ -639,9 +642,10 @@ or in a later frame of its beam.
 
 A frame whose beam is owned by the other carrier has a data field of padding
 only. Within a queue PDUs go out in arrival order. A PDU cut at a frame end is
-resumed as the first packet of the next frame for its beam that carries data,
-on either carrier, with the same fragment ID, and the CRC-32 is that of the
-whole PDU. A class-0 PDU committed after its frame has moved on to class 1
+resumed as the first packet of its queue in the next frame of its beam that
+takes a packet from that queue, on either carrier, with the same fragment ID,
+and the CRC-32 is that of the whole PDU. Class-0 PDUs that a frame can take go
+out ahead of a resumed class-1 PDU. A class-0 PDU committed after its frame has moved on to class 1
 waits for the next frame of its beam.
 
 

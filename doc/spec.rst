@@ -412,19 +412,29 @@ writes 32-bit entries into the output FIFO.
 
 The queues of the beam are served in an order fixed for the frame:
 
-#. the queue with a PDU in fragmentation, if there is one (at most one of the
-   two can be)
 #. class 0, until it has no PDU that a packet boundary can take
 #. class 1, until the same
 #. padding to the end of the data field
 
-A resumed PDU always goes first, so class-0 traffic cannot strand a cut
-class-1 PDU. A cut PDU can only be the first packet of a frame, because the
-cut happens at a frame end. Once class 0 has been found empty at a packet
-boundary, the frame does not go back to it, and a class-0 PDU committed after
-that waits for the next frame of its beam. A resumed class-1 PDU is followed
-by class 0 and then class 1 again, which is still at most two queue switches,
-three reader jumps with the first.
+A queue with a PDU in fragmentation (at most one of the two can be) resumes
+it as its first packet in the frame, since the cut PDU is at the head of its
+queue. Once class 0 has been found empty at a packet boundary, the frame does
+not go back to it, and a class-0 PDU committed after that waits for the next
+frame of its beam. While class 1 has a PDU in fragmentation, a class-0 PDU
+that does not fit whole is not cut, and class 1 becomes current instead, so
+that a beam never has two PDUs in fragmentation and saturated class-0
+traffic cannot strand a cut class-1 PDU. That frame cuts no class-1 PDU and
+pads where one would be cut, so that a class-1 PDU cut at every frame end
+cannot strand a long class-0 PDU in turn. A frame therefore has at most one
+queue switch, two reader jumps with the one at the frame start.
+
+Class 0 goes ahead of a resumed class-1 PDU because the other order, the
+resume, then class 0, then class 1 again, puts three reader jumps into the
+first few packets of a frame. With a short last fragment and a one-byte
+class-0 PDU whose data word needs a link read, that is about 28 core cycles
+of fetch for 5 or 6 bytes sent, which the 12 staged entries do not cover (see
+Throughput), and the same fetches during staging push the ready edge of a
+restart past 64 carrier cycles.
 
 A packet boundary takes a PDU only once the reader can have its descriptor
 at the head. The decision compares the head with a settled copy of each tail,
@@ -551,12 +561,12 @@ release, although it starts with the reset:
 - A frame is at most 7,274 bytes (9/10 normal, BBHEADER included), and the
   core side produces no less than 2.5 bytes a cycle (one-byte PDUs, see
   Throughput), so the bytes take at most 2,910 cycles.
-- The reader jumps at most three times in a frame (the frame start and two
-  queue switches), 12 cycles each, which adds 36 cycles.
+- The reader jumps at most twice in a frame (the frame start and one queue
+  switch), 12 cycles each, which adds 24 cycles.
 - The write-back and the return through the idle state to staging take fewer
   than 10 cycles.
 
-That is 2,956 core cycles, and we take 3,000. The flush handshake of the
+That is 2,944 core cycles, and we take 3,000. The flush handshake of the
 carrier reset runs during the drain. The staging of the next frame, its 12
 entries and the crossing of ``staged_count`` come after it and fit in the 64
 carrier cycles of a restart after a stop. The carrier is therefore ready

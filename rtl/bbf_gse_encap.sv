@@ -120,18 +120,21 @@ module bbf_gse_encap
   logic        choice;
   logic        anything;
   logic        reader_ready;
-  logic        class_one_stage;        // class 0 was empty at a packet boundary of this frame
+  logic        class_one_stage;        // class 0 had no PDU that a packet boundary of this frame can take
+  logic        class_zero_waits;       // class 0 was left with a PDU that did not fit whole
 
-  // The order is resume, class 0, class 1. Once class 0 is found empty at a packet boundary the frame
-  // stays on class 1, because every queue switch costs a reader jump and would starve the output FIFO.
-  assign resume = work_frag[0] || work_frag[1];
-  assign choice = work_frag[1] || (!work_frag[0] && (class_one_stage || !has_packet[0]));
-  assign anything = resume || (has_packet[0] && !class_one_stage) || has_packet[1];
+  // The order is class 0, then class 1, and a queue with a PDU in fragmentation resumes it first. Once
+  // class 0 has no PDU that a packet boundary can take the frame stays on class 1, so a frame has at most
+  // one queue switch, because every switch costs a reader jump and would starve the output FIFO.
+  assign choice = class_one_stage || !has_packet[0];
+  assign resume = work_frag[choice];
+  assign anything = (has_packet[0] && !class_one_stage) || has_packet[1];
   assign reader_ready = reader_on && (reader_class == choice);
 
   // RESUME ARITHMETIC
-  // A resume is decided only at the first packet of a frame, or after a middle fragment where the rules
-  // always give padding. Its operands are stable through the header cycles, so the results are registered.
+  // A resume is decided only at the first packet of its queue in a frame, or after a middle fragment where
+  // the rules always give padding. Its operands are stable through the header cycles, and after a switch to
+  // class 1 through the reader jump, so the results are registered.
   logic        resume_class;
   logic [11:0] resume_left;
   logic [13:0] last_slack;
@@ -148,7 +151,7 @@ module bbf_gse_encap
   logic [12:0] middle_field_left;
   logic        resumed;                // a resume packet was sent in this frame
 
-  assign resume_class = work_frag[1];
+  assign resume_class = choice;
   assign resume_left = work_frag_left[resume_class];
   assign last_slack = {1'b0, field_left} - {2'b00, resume_left} - 14'd7;
   assign middle_short = ({1'b0, field_left} <= ({2'b00, resume_left} + 14'd2));
@@ -355,7 +358,7 @@ module bbf_gse_encap
             packet_left_next = pdu_length;
             field_left_next = word_remainder;
             state_next = state_t'(emit ? DATA : DECIDE);
-          end else if (first_fits) begin
+          end else if (first_fits && !work_frag[1] && !class_zero_waits) begin
             emit = advance && cross_allowed;
             emit_data = {4'hA, first_length[11:8], first_length[7:0], fragment_id, 4'h0, whole_length[11:8]};
             consume = 1'b1;
@@ -366,7 +369,7 @@ module bbf_gse_encap
             packet_frag_left_next = pdu_length - first_bytes;
             field_left_next = 13'd0;
             state_next = state_t'(emit ? FIRST_TAIL : DECIDE);
-          end else begin
+          end else if (!work_frag[1]) begin
             state_next = PAD;
           end
         end
@@ -486,10 +489,19 @@ module bbf_gse_encap
       resumed <= 1'b1;
     end
 
-    if (frame_start)
+    // Class 0 is left when it is empty, or when its head PDU does not fit whole while class 1 has a PDU
+    // in fragmentation, which keeps a beam to one PDU in fragmentation. A frame that leaves class 0 with
+    // a PDU cuts no class-1 PDU, so that the class-0 PDU is cut in the next frame.
+    if (frame_start) begin
       class_one_stage <= 1'b0;
-    else if ((state == DECIDE) && !resume && !has_packet[0])
+      class_zero_waits <= 1'b0;
+    end else if ((state == DECIDE) && reader_ready && !choice && !resume && word_valid && !word_fits
+                 && work_frag[1]) begin
       class_one_stage <= 1'b1;
+      class_zero_waits <= 1'b1;
+    end else if ((state == DECIDE) && !has_packet[0]) begin
+      class_one_stage <= 1'b1;
+    end
     field_left <= field_left_next;
 
     if (reader_start)
