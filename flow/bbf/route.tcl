@@ -67,10 +67,24 @@ legalize {repair_timing -setup -hold -hold_margin 0.03}
 # -19.67 ns) to -0.65 ns (TNS -1.28 ns) and hold from -0.09 to +0.03 ns, with 46 buffers and
 # 35 cells resized for slew and capacitance in 38 s, and 57 cells sized up and 137 hold
 # buffers in 130 s.
-legalize {
-  repair_design_with_scan_nets
-  repair_timing -setup -hold -hold_margin 0.03
-} -global_routing
+# The incremental route that closes a repair reroutes every net that the repair, its hold
+# buffers and the legalization touched, and nothing times those new routes. On run k13 it ended
+# congested, with nets of the worst path laid round the east end of bank 7, and the estimate
+# fell from +0.002 ns at the end of the repair to -3.40 ns; a second pass on k13's groute.odb
+# took it to -0.82 ns in 48 s at 4 threads. The repair therefore runs again, up to three
+# passes, until the routes that the last pass laid meet setup.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  legalize {
+    repair_design_with_scan_nets
+    repair_timing -setup -hold -hold_margin 0.03
+  } -global_routing
+  estimate_parasitics -global_routing
+  set routed_slack [sta::worst_slack -max]
+  puts "route stage: repair pass $pass ends at [format %.3f $routed_slack] ns on its own routes"
+  if {$routed_slack >= 0.0} {
+    break
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
