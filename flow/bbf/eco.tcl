@@ -166,8 +166,17 @@ proc read_extraction {} {
     }
     set estimated [dict merge $estimated $left_out]
   }
+  # An internal net is found with its brackets escaped, and a port's net only by its bus bit,
+  # as scan_in[9] was once the scan ECO had put a hold buffer on it (run k14).
   foreach net [dict keys $estimated] {
-    est::estimate_parasitic_net [get_nets [string map {\[ \\\[ \] \\\]} $net]]
+    set sta_net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $net]]
+    if {[llength $sta_net] == 0} {
+      set sta_net [get_nets -quiet $net]
+    }
+    if {[llength $sta_net] != 1} {
+      error "net $net of the changed nets is not found in the timing graph"
+    }
+    est::estimate_parasitic_net $sta_net
   }
   puts "extraction of $::from read back, [dict size $estimated] nets on estimates"
 }
