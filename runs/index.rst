@@ -478,3 +478,16 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      -
      - 876,371 (global route)
      - k13_signoff_build.rst
+   * - k14
+     - f39b27e, from an empty build folder; route stage at 9c289d3, ECO rounds at 61644be
+     - signed off: SIGNOFF PASS, 29 checks, die 7,097,507 um2; route stage two repair passes
+       (-0.450, then +0.004 on global routes), detailed route 0 markers, extraction +0.15, ECO
+       rounds to +0.295 on the read-back; clock_targets misses core_clk insertion and both
+       scan_clk figures
+     - +0.311 (sign-off, ss)
+     - 0.00
+     - +0.029 (ff, scan)
+     - 0
+     - 0
+     - 820,720 (sign-off count)
+     - k14_all_mends_build.rst

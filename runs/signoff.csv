@@ -11,26 +11,26 @@ bbf,bench_frame_start_max_cycles_b,3
 bbf,bench_ingress_accept_pct,100
 bbf,bench_ownership_pad_pct,52.7
 bbf,bench_pdu_errors,0
-bbf,bench_pdus_while_other_stopped_a,36
-bbf,bench_pdus_while_other_stopped_b,35
+bbf,bench_pdus_while_other_stopped_a,28
+bbf,bench_pdus_while_other_stopped_b,33
 bbf,bench_restart_frame_start_max_cycles_a,3
 bbf,bench_restart_frame_start_max_cycles_b,3
-bbf,bench_restart_ready_max_cycles,42
-bbf,bench_restart_ready_max_cycles_a,41
-bbf,bench_restart_ready_max_cycles_b,42
-bbf,bench_stop_cut_pdus,8
-bbf,bench_stop_cut_pdus_crc_checked,8
-bbf,bench_stop_cut_pdus_resumed,8
-bbf,cell_area_um2,791906
+bbf,bench_restart_ready_max_cycles,40
+bbf,bench_restart_ready_max_cycles_a,40
+bbf,bench_restart_ready_max_cycles_b,40
+bbf,bench_stop_cut_pdus,6
+bbf,bench_stop_cut_pdus_crc_checked,6
+bbf,bench_stop_cut_pdus_resumed,6
+bbf,cell_area_um2,820716
 bbf,core_area_um2,6.98206e+06
 bbf,die_area_um2,7.09751e+06
-bbf,excepted_endpoints,4626
+bbf,excepted_endpoints,4638
 bbf,exceptions,21
-bbf,hold_slack_ns,0.030612
+bbf,hold_slack_ns,0.029217
 bbf,max_delays_ns,53.333
 bbf,period_ns,13.333
-bbf,power_mw,187.223
-bbf,setup_slack_ns,0.082535
-bbf,synth_cells,40884
-bbf,timed_endpoints,72133
-bbf,wire_length_um,4.84796e+06
+bbf,power_mw,191.823
+bbf,setup_slack_ns,0.310695
+bbf,synth_cells,41991
+bbf,timed_endpoints,72883
+bbf,wire_length_um,5.05983e+06
