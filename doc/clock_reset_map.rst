@@ -8,37 +8,40 @@ that passes ``scan_clk`` while ``scan_mode`` is 1. No clock pin has a buffer of 
 Clocks
 ------
 
-The figures are run k7's at ss, on the sign-off extraction with the SDC derates, for the rising
-edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew its
-width. Cells are counted from the pin to the register. The register counts leave out the 18
+The figures are run k14's at ss, on the sign-off extraction with the SDC derates, for the
+rising edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew
+its width. Cells are counted from the pin to the register. The register counts leave out the 18
 SRAM clock pins, which the project's clock measurement (``scripts/clock_targets.tcl``) counts as
-sinks (10,862 on ``core_clk``). The target is the insertion limit and then the skew limit. The
+sinks (10,982 on ``core_clk``). The target is the insertion limit and then the skew limit. The
 table is written by ``scripts/clock_map.tcl`` (``make clock-map``).
 
-=================  =============  =========  =======  ============  =========  ===============
-Tree               Pin (um)       Registers  Cells    Arrival (ns)  Skew (ns)  Target (ns)
-=================  =============  =========  =======  ============  =========  ===============
-core_clk, ungated  south, x 2198  5,510      8 to 13  3.91 to 4.71  0.80
-core_clk, gate A                  2,667      9 to 12  3.90 to 4.22  0.31
-core_clk, gate B                  2,667      9 to 12  3.91 to 4.88  0.96
-core_clk, all                     10,844     8 to 13  3.90 to 4.88  0.97       3.5, 0.6 (miss)
-dec_clk            west, y 849    934        4        1.83 to 1.91  0.07       3.0, 0.5
-moda_clk           east, y 1583   168        5        1.84 to 1.94  0.10       3.0, 0.5
-modb_clk           east, y 883    168        5        1.99 to 2.10  0.12       3.0, 0.5
-scan_clk, all      south, x 2207  12,114     7 to 13  3.60 to 4.94  1.34       3.0, 0.5 (miss)
-=================  =============  =========  =======  ============  =========  ===============
+=================  =============  =========  ========  ============  =========  ===============
+Tree               Pin (um)       Registers  Cells     Arrival (ns)  Skew (ns)  Target (ns)
+=================  =============  =========  ========  ============  =========  ===============
+core_clk, ungated  south, x 2198  5,512      9 to 14   4.49 to 4.90  0.40
+core_clk, gate A                  2,726      10 to 13  4.41 to 4.88  0.47
+core_clk, gate B                  2,726      9 to 13   4.49 to 4.99  0.50
+core_clk, all                     10,964     9 to 14   4.41 to 4.99  0.58       3.5, 0.6 (miss)
+dec_clk            west, y 849    934        4         1.91 to 1.96  0.05       3.0, 0.5
+moda_clk           east, y 1583   171        5         1.85 to 2.01  0.15       3.0, 0.5
+modb_clk           east, y 883    171        5         1.92 to 1.98  0.06       3.0, 0.5
+scan_clk, all      south, x 2207  12,240     8 to 14   4.19 to 5.05  0.87       3.0, 0.5 (miss)
+=================  =============  =========  ========  ============  =========  ===============
 
-The SRAM clock pins, left out of the register counts, see 3.95 to 4.60 ns on ``core_clk`` and
-4.01 to 4.67 ns on ``scan_clk``.
+``core_clk`` misses its insertion target and meets its skew target, which k7 missed (0.97 ns).
+``scan_clk`` misses both. The SRAM clock pins, left out of the register counts, see 4.52 to
+4.85 ns on ``core_clk`` and 4.59 to 4.92 ns on ``scan_clk``.
 
 - dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees behind the mux.
 - core_clk: the mux drives three clkinv_16 trunks, one for the ungated registers and one for
   each carrier core. A carrier's gate (``bbf_clock_gate``, sdlclkp_4, closed while its carrier
-  is stopped and idle) is copied beside each of its clkbuf_16 leaves, 239 copies for carrier A
-  and 290 for carrier B, each with the gate's enable and ``scan_en``. Taps group leaves and
-  copies, and 1,840 balance cells sit on leaf inputs. Each of the 18 SRAM clock pins has an
-  ungated clkbuf_16 leaf of its own beside it. The ECO gives a register clock pin over 200 um
-  from its leaf a copy of the leaf on the leaf's input, halfway between the leaf and the pin.
+  is stopped and idle) is copied beside each of its clkbuf_16 leaves, 246 copies for carrier A
+  and 296 for carrier B, each with the gate's enable and ``scan_en``. Taps group leaves and
+  copies, and 2,491 balance cells sit on leaf inputs. Each of the 18 SRAM clock pins has an
+  ungated clkbuf_16 leaf of its own beside it. New since k7, taps and branch points are kept
+  off the macros, and a trunk edge that would cross a macro turns at a corner beside it (10
+  corners in k14). The ECO gives a register clock pin over 200 um from its leaf a copy of the
+  leaf on the leaf's input, halfway between the leaf and the pin (6 copies in k14).
 - scan_clk: besides its direct input to the core mux, a branch buffer, a repeater and one delay
   cell after its pin buffer feed each other mux.
 
@@ -62,7 +65,9 @@ core_rst_n  ``u_core_reset.u_reset_sync``  sequencer, then ``u_core_reset.region
 The port resets assert at once in their own domain. Every reset releases through two flops of
 its clock. The core regions are 0 (ingress core side, writer, configuration), 1 (link, queue
 state, banks), 2 and 3 (carrier A and B core sides). A carrier reset reaches its core side only
-as the FIFO flush, which is the abort of that carrier core.
+as the FIFO flush, which is the abort of that carrier core. New since k7, a decoder reset
+starts the core side of the ingress flush only once the writer has taken every word that the
+port accepted before ``dec_rst_n`` fell.
 
 #. ``core_rst_n`` falls and ``core_closing`` rises. It reaches the ``dec_clk``, ``moda_clk`` and
    ``modb_clk`` domains through ``u_ingress.u_closing_sync`` and each ``u_to_mod_sync``. Each

@@ -8,10 +8,11 @@ two modulators on its east edge. Each port's clock and reset enter beside its po
 behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
 drawn in the Korimako-BBF clock and reset map.
 
-The figures below are from the release build, run k7 (commit ad4b5f0, tag ``v1.1``), and
-every section was measured again on it. k7's sign-off passes (SIGNOFF PASS), while the
-project's own insertion and skew targets of ``core_clk`` and ``scan_clk`` are still missed,
-so the top must budget the latencies given below.
+The figures below are from run k14 (commit 61644be), which was built from an empty folder,
+and every section was measured again on it. Its sign-off passes (SIGNOFF PASS, 29 checks), and
+so do the scan shift and four-state reset simulations. The project's own insertion targets of
+``core_clk`` and ``scan_clk`` and the skew target of ``scan_clk`` are still missed, so the top
+must budget the latencies given below.
 
 
 Views
@@ -43,47 +44,52 @@ Each model is written in a session of its own, on its corner's sign-off SPEF and
 functional SDC without its driving cells. A port delay counts from the mean clock arrival at the
 block's registers (see Clocks below), and ``write_sdc`` gives that reference as the clock pin of
 one register (``-reference_pin``). That register is the one whose arrival the loaded corner
-puts nearest the mean, and it differs between the corners, so each mode has an SDC view at the
-slow corner and one at the fast corner, each written in a session with only its corner loaded.
-Timed at the fast corner against the slow corner's reference register, run k2's scan mode read
-a hold slack of -0.001 ns on ``cara_error``, where sign-off, with the fast corner's own
-reference register, reads +0.014 ns. The reasons for the exceptions stand only in the
-project's own constraints. The pin order is listed pin by pin in the Korimako-BBF pin order.
+puts nearest the mean, and it differs between the corners (for ``dec_clk`` in k14,
+``u_ingress.u_data_fifo.storage_q[14][5]_reg`` at ss and ``storage_q[8][22]_reg`` at ff),
+so each mode has an SDC view at the slow corner and one at the fast corner, each written in a
+session with only its corner loaded. Timing one corner against the other corner's reference
+register was not tried on k14. The reasons for the exceptions stand only in the project's own
+constraints. The pin order is listed pin by pin in the Korimako-BBF pin order.
 
-``make views-check`` reads the views back as the top would, and did so on run k7:
+``make views-check`` reads the views back as the top would, and did so on run k14:
 
 - openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
-  its clock tree paths, 1.563, 1.579 and 1.727 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  its clock tree paths, 1.627, 1.620 and 1.637 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
 - sta reads ``bbf.v`` with the slow and fast SPEF and the SDC view of each mode at that
-  corner. Every net with a load is annotated. The worst slacks are setup 0.083 and hold
-  0.258 ns at ss, 4.602 and 0.031 ns at ff in ``func``, 14.884 and 0.307 ns at ss, 17.151 and
-  0.031 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff is an
-  SRAM read path and an estimate. sta also links ``bbf_physical.v`` (440,908 cells, 225 ports
-  with ``VDD`` and ``VSS``), in which only fill and tap cells have no timing view.
+  corner. Every net with a load is annotated. The worst slacks are setup 0.311 and hold
+  0.117 ns at ss, 4.385 and 0.031 ns at ff in ``func``, 13.977 and 0.330 ns at ss, 16.935 and
+  0.029 ns at ff in ``scan``, the same as sign-off's to the picosecond. The ``func`` hold at ss
+  is a removal check, on the reset pin of a FIFO pointer synchronizer. The setup at ff in
+  ``func`` and both setups in ``scan`` are SRAM read paths and estimates. sta also links
+  ``bbf_physical.v`` (444,300 cells, 225 ports with ``VDD`` and ``VSS``), in which only fill
+  and tap cells have no timing view.
 - The GDS has the single top cell ``bbf``, of the abstract's size.
 
-Worst port slack of each group in ns, through the model of run k7 (the sign-off command's slack
-check, which times every port path flat, passed at every corner):
+Worst port slack of each group in ns, through the model of run k14 (the sign-off command's
+slack check, which times every port path flat, passed at every corner):
 
 ==============  ======  ========  ========
 Ports           Budget  Setup ss  Hold ff
 ==============  ======  ========  ========
-``ing_*`` in    7.5     3.153     0.223
-``ing_*`` out   7.5     5.909     0.632
-``cara_*`` in   7.0     3.057     0.419
-``cara_*`` out  8.0     3.140     0.223
-``carb_*`` in   7.0     3.420     0.325
-``carb_*`` out  8.0     4.212     0.227
+``ing_*`` in    7.5     3.138     0.246
+``ing_*`` out   7.5     6.246     0.538
+``cara_*`` in   7.0     4.459     0.376
+``cara_*`` out  8.0     3.936     0.329
+``carb_*`` in   7.0     3.753     0.411
+``carb_*`` out  8.0     3.061     0.309
 ==============  ======  ========  ========
 
-Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's
-derates aside, so its setup and hold arcs carry no OCV, and an input's setup reads 0.3 to 0.46
-ns better than sign-off at ss. Its clock-to-output arc is the longest path to each output, so the
-hold of ``ing_ready``, which also has a shorter one, reads 0.77 ns better at ss and 0.22 ns at
-ff. The top should therefore time the block's port paths flat, from ``bbf.v`` and the SPEF, or
-keep those margins. The views were not tried in a top-level floorplan, router or LVS run, and no
+Through the model some ports look better than they are. The table was compared with the
+same port paths timed flat by sta on ``bbf.v``, the SPEF and the SDC view of each corner,
+which agree with sign-off's port figures. ``write_timing_model`` sets the SDC's derates aside, so its
+setup and hold arcs carry no OCV, and an input's setup reads 0.27 to 0.41 ns better than flat at
+ss and its hold 0.09 to 0.11 ns better at ff. Its clock-to-output arc is the longest path to
+each output, so the hold of ``ing_ready``, which also has a shorter one, reads 0.45 ns better at
+ss and 0.12 ns at ff. The outputs' setup at ss reads 0.11 to 0.14 ns worse than flat. The top
+should therefore time the block's port paths flat, from ``bbf.v`` and the SPEF, or keep those
+margins. The views were not tried in a top-level floorplan, router or LVS run, and no
 typical-corner model is written.
 
 
@@ -95,7 +101,7 @@ Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east ed
 dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
 the west edge). The south edge runs from west to east in the order of the table. Spans run
 between pin centres, measured from the south-west corner of the die in the final database of
-run k7, where every pin stands where it stood in run k2.
+run k14, where every pin stands where it stood in run k7.
 
 =======  ==================================================  ==================
 Edge     Pins in order                                       Span (um)
@@ -114,7 +120,7 @@ Power
 -----
 
 The supply ``VDD`` and the ground ``VSS`` run across the block on met5 straps, which end in pins
-on the west and east edges, and the top must connect both edges. The grid as built in run k7
+on the west and east edges, and the top must connect both edges. The grid as built in run k14
 (straps and pin shapes counted by ``make integration-figures``):
 
 ==============  ===============================================================================
@@ -128,11 +134,11 @@ met1            rails of 0.48 um on every cell row
 SRAMs           met5 straps cross each macro and drop onto its met4 ``vccd1`` and ``vssd1`` pins
 ==============  ===============================================================================
 
-The sign-off IR check of run k7 found a static drop of 15.6 mV on ``VDD`` (0.86% of 1.80 V) and
-15.8 mV on ``VSS`` (0.88%), both at the link SRAM near the north edge, against the limit of 3%
-per rail. It took 187 mW from the testbench workload's activity, with an ideal supply at every
-pin shape of each net on met5. Both figures rest on the typical-only SRAM views and are
-estimates.
+The sign-off IR check of run k14 found a static drop of 15.6 mV on ``VDD`` (0.87% of 1.80 V)
+and 15.8 mV on ``VSS`` (0.88%), both at the link SRAM near the north edge, against the limit of
+3% per rail. It took 191.8 mW, the sign-off power check's figure at tt from the testbench
+workload's activity, with an ideal supply at every pin shape of each net on met5. Both figures
+rest on the typical-only SRAM views and are estimates.
 
 Drops add up through a hierarchy, so the 3% must cover the chip's grid and the block's
 together. The specification reads the limit at the slow corner as 48 mV. The block takes 15.8
@@ -161,10 +167,11 @@ its phase), not a faster parent clock, because the port budgets of ``cara_*`` an
 are timed against it.
 
 The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and the constraints
-take a 50% duty cycle. The worst of these half-cycle paths (bank 7 ``dout1[31]`` to its
-capture register) had 2.31 ns of setup slack at ss in run k7, on the sign-off extraction with
+take a 50% duty cycle. The worst of these half-cycle paths (bank 0 ``dout1[26]`` to its
+capture register) had 1.40 ns of setup slack at ss in run k14, on the sign-off extraction with
 the SDC derates (``make integration-figures``), so the low phase may fall short of 6.667 ns by
-less than that. The figure rests on the typical-only SRAM view and is an estimate.
+less than that. The margin is smaller than k7's (2.31 ns, on bank 7). The figure rests on the
+typical-only SRAM view and is an estimate.
 
 The port budgets of the SDC count from the mean clock arrival at the block's registers:
 
@@ -178,28 +185,28 @@ The top must therefore clock each neighbour's port registers at about that mean 
 block's clock pin, given below. A neighbour clocked earlier by some amount gains that much setup
 budget and needs as much minimum delay outside for hold, and one clocked later the reverse. The
 table gives the sign-off clocks check's mean arrival over all registers of each clock in run
-k7, from its clock pin driven as in the SDC, with the SDC derates.
+k14, from its clock pin driven as in the SDC, with the SDC derates.
 
 =========================  ============  ========  ========  ========
 Ports                      Clock         ss (ns)   tt (ns)   ff (ns)
 =========================  ============  ========  ========  ========
-``ing_*``                  ``dec_clk``   1.79      1.01      0.68
-``cara_*``                 ``moda_clk``  1.80      1.02      0.69
-``carb_*``                 ``modb_clk``  1.95      1.10      0.74
-``scan_in``, ``scan_out``  ``scan_clk``  3.99      2.29      1.55
+``ing_*``                  ``dec_clk``   1.84      1.04      0.70
+``cara_*``                 ``moda_clk``  1.82      1.03      0.70
+``carb_*``                 ``modb_clk``  1.85      1.05      0.71
+``scan_in``, ``scan_out``  ``scan_clk``  4.48      2.57      1.74
 =========================  ============  ========  ========  ========
 
-The arrivals at the port registers alone, on the same extraction at ss (``make
-integration-figures``), lie close to those means for the port clocks and spread by 1 ns for
-``scan_clk``, whose first and last chain registers sit on every tree:
+The late arrivals at the port registers alone, on the same extraction at ss (``make
+integration-figures``), lie 0.04 to 0.12 ns after those means for the port clocks and spread
+by 0.85 ns for ``scan_clk``, whose first and last chain registers sit on every tree:
 
 =========================  ============  =========  ==================
 Ports                      Clock         Registers  Arrival at ss (ns)
 =========================  ============  =========  ==================
-``ing_*``                  ``dec_clk``   903        1.83 to 1.91
-``cara_*``                 ``moda_clk``  60         1.84 to 1.93
-``carb_*``                 ``modb_clk``  60         2.02 to 2.10
-``scan_in``, ``scan_out``  ``scan_clk``  32         3.63 to 4.64
+``ing_*``                  ``dec_clk``   903        1.91 to 1.96
+``cara_*``                 ``moda_clk``  61         1.86 to 1.91
+``carb_*``                 ``modb_clk``  61         1.92 to 1.98
+``scan_in``, ``scan_out``  ``scan_clk``  32         4.19 to 5.04
 =========================  ============  =========  ==================
 
 No port is timed against ``core_clk``, so its insertion enters no top-level budget.
@@ -220,12 +227,15 @@ releases need no order between them.
   in its own reset. A carrier clock stopped any other way holds the core in its closing step
   until that carrier is reset.
 - A reset of one domain leaves the others running. Each port reopens on its own FIFO flush, as
-  the Resets section of the Korimako-BBF interface gives for each port.
+  the Resets section of the Korimako-BBF interface gives for each port. New since k7, a
+  ``dec_rst_n`` pulse keeps every word that transferred before it fell, and the ingress flushes
+  its core side only once the writer has taken them.
 
 The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
 to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
-not simulated. In the sign-off of run k7, recovery and removal are met at ss, tt and ff in the
-functional mode, and recovery in scan mode.
+not simulated. In the sign-off of run k14, recovery and removal are met at ss, tt and ff in the
+functional mode, and recovery in scan mode. The four-state reset simulation of the RTL at k14's
+commit passed its 77 checks.
 
 
 Carrier stop and restart
@@ -243,8 +253,10 @@ sections of the Korimako-BBF interface. For carrier A:
    clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.
 
 While a carrier is stopped, its output FIFO stays in flush, which holds back only that carrier.
-In the testbench's workload run, as the sign-off of run k7 ran it, each carrier stopped and
-restarted 11 times and was ready at most 42 cycles after its release.
+In the testbench's workload run, as the sign-off of run k14 ran it, each carrier stopped and
+restarted 11 times and was ready at most 40 cycles after its release. In the same sign-off, the
+frame-opening part of the ``interface_rules`` run found carrier A ready within 56 edges after
+each of its restarts.
 
 
 Scan
@@ -261,12 +273,14 @@ timed, and a capture cycle (``scan_en`` at 0 in scan mode) has no timing sign-of
 Chains             Clock         Flops in each
 =================  ============  =============
 0                  ``dec_clk``   932
-1 to 11, 13, 14    ``core_clk``  833 or 834
-12                 ``modb_clk``  166
-15                 ``moda_clk``  166
+1 to 11, 13, 15    ``core_clk``  842 or 843
+12                 ``modb_clk``  169
+14                 ``moda_clk``  169
 =================  ============  =============
 
-The scan shift simulation of run k7's final netlist passed on all 16 chains.
+Carrier A's chain is now chain 14 (chain 15 in k7), and the core and carrier chains are longer
+than k7's, so the test patterns must come from k14's netlist. The scan shift simulation of run
+k14's final netlist passed on all 16 chains.
 
 
 Keep-outs and routing over the block
@@ -279,7 +293,7 @@ and met1 to met5 over the whole block, so the top routes nothing across it and r
 from outside. In the layout met5 is free between the straps (25.6 um gaps), but the abstract
 does not offer it.
 
-Written from run k7, that abstract's obstructions stop at y = 2100.08 um,
+Written from run k14, that abstract's obstructions stop at y = 2100.08 um,
 10.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
 the outline was not checked.
 
