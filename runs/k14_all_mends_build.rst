@@ -124,7 +124,13 @@ drc took 1,866 s of the command's run. Figures: setup +0.311 ns at ss (func,
 The core_clk skew meets its target for the first time (k11: 1.036 ns); its insertion and both
 scan_clk figures miss, as listed in ``signoff/pending``.
 
-@RELEASE@
+``signoff run signoff/bbf.toml --release -j 12 -D build=build/bbf --out
+build/bbf/signoff_release`` on the same build, with the recorded ``runs/signoff.csv`` in place,
+gave::
+
+    SIGNOFF PASS bbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(``record``: 37 of 37 items). It ran beside a CI dry run, and its drc took 2,464 s.
 
 Hand-off
 --------

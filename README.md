@@ -9,77 +9,73 @@ padding, following each carrier's dwell plan across the beams. The block is one
 flat level on sky130hd with a 75 MHz core clock and nine SRAM macros, so there is
 no hierarchy to time flat.
 
-![Routed design, run k11](runs/k11_route.png)
+![Routed design, run k14](runs/k14_route.png)
 
-The RTL is at commit 3a4c76f: release 1.1's with four faults at the ports mended
-(`runs/k11_port_faults_build.rst`). Its latest complete layout is run k11, one `make signoff`
-at commit 67b522c from a clean checkout and an empty build folder, and the layout figures below
-are k11's. The sign-off, `signoff run signoff/bbf.toml -j 14 --record`, gave **SIGNOFF FAIL**:
-28 checks passed and `goals` failed on the die area alone, 7,115,403 um2 against the
-specification's 7.1e6, because the mends' cells took the core at 45% to one row more than
-release 1.1. Of the project's own scripts, scan_shift passes and clock_targets misses on
-core_clk and scan_clk (listed in `signoff/pending`). **The layout of the mended RTL is
-therefore not signed off.**
+The RTL is at commit f39b27e: release 1.1's with four faults at the ports mended
+(`runs/k11_port_faults_build.rst`) and the fill order of the frame opening mended (class 0,
+then class 1, each queue resuming its own cut PDU first, so a frame switches queue at most
+once; interface, Fill rules). Its layout is run k14 (`runs/k14_all_mends_build.rst`): one
+build from an empty folder in a clean clone, started at commit f39b27e, whose route stage and
+ECO rounds ran with the flow of commits 9c289d3 and 61644be (no stage before them reads those
+files, so the database is the one that `make` builds at 61644be). The sign-off, `signoff run
+signoff/bbf.toml -j 14 --record` on that build at commit 61644be, gave **SIGNOFF PASS bbf: 29
+passed**, with the die at 7,097,507 um2 within the specification's 7.1e6. Of the project's
+own scripts, scan_shift (16 chains) and xcheck (77) pass, and clock_targets misses on the
+insertion of core_clk and scan_clk and the skew of scan_clk (listed in `signoff/pending`;
+core_clk skew now meets its target). The layout figures below are k14's, and
+`runs/signoff.csv` holds the figures that the command recorded for it. `signoff run
+signoff/bbf.toml --release` on the same build gave SIGNOFF PASS with 30 checks, the recorded
+figures included.
 
-Main's flow after k11 caps the core at the die-area limit (commit 34879c7, 768 rows, release
-1.1's outline, a die of 7,097,507 um2) and weights the nets for timing after the routability
-iterations of global placement (commit 839d0d8): run k12, with the cap alone, spread its cells
-over the die when a routability iteration undid a timing repair
-(`runs/k12_outline_cap_build.rst`). Run k13, the first full build of that flow
-(839d0d8), placed cleanly (clock stage slack +0.007 ns) but stopped in its route stage on
-EST-0005, after an incremental global route ended congested on one cell at the edge of bank 6.
-Commit bd03f37 estimates before each incremental route starts; with it k13's route stage ran to
-its end, reading -3.40 ns on global routes (k11: -0.29 ns), and k13 went on into its detailed
-route (`runs/k13_signoff_build.rst`). Its detailed route ended at 0 router markers, its slow extraction read -2.58 ns, and its first ECO round's repair reached -0.158 ns on the extraction read back; the run was stopped in that round's antenna repair when this work was landed.
+The hand-off views were written from k14 (`make views`; `make views-check` read them back),
+and the pin order (`doc/pin_order.rst`, the same positions as release 1.1), the clock and
+reset map and the integration notes are k14's.
 
-Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) passed the sign-off
-command (SIGNOFF PASS, 29 checks, and 30 with `--release`) and is the last layout to pass it,
-with the RTL before the four mends; its hand-off views, pin order, clock and reset map and
-integration notes (written from k7, the same databases) describe that release, not k11, and
-`runs/signoff.csv` still holds the figures that the sign-off command recorded for it.
+Release 1.1 (tag `v1.1`, run k8 at ad4b5f0, `runs/k8_release_build.rst`) is the layout of the
+RTL before the mends.
 
 The flow: synthesis, floorplan with the clock pins at 0.655 of the die width and no clock
 port buffers (run c4), taps, scan and a routability-driven, timing-driven global placement
 (run g3), repair and placement on wire estimates fitted to the sign-off extraction (run r1),
 with met1 pins kept off the detailed router's grid lines (run a1), clock trees, shift-mode
 hold, a route stage that repairs on those estimates with a 10% met3 reserve and then on the
-global routes (runs g1 and g3), a detailed route in a stage of its own, two ECO rounds on the
+global routes, again until the routes of its last pass meet setup (runs g1, g3 and k14), a detailed route in a stage of its own, two ECO rounds on the
 extracted design, fill and GDS. The core clock tree has a copy of its carrier's clock gate
 beside every gated leaf, taps grouped by halving, trunk side branches on drivers of their
 own (run c5), and tap groups and trunk edges kept off the macros (run c6). Each ECO round
 repairs on the earlier extraction read back net by net (run e4); round two's last setup
-figure was the sign-off's within 24 ps in k11. Power and IR drop rest on the typical-only
+figure was the sign-off's within 16 ps in k14. Power and IR drop rest on the typical-only
 SRAM views and are estimates, as are the paths that touch an SRAM.
 
-No ECO script or metal patch was made for an earlier layout of this RTL: k11 is a full build,
-and its ECO rounds are the flow's own scripted stages.
+No ECO script or metal patch was made for a layout of this RTL: k11 and k14 are full builds,
+and their ECO rounds are the flow's own scripted stages, so no such script stays in the tree.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.351 ns at ss (k8: +0.083 ns) | k11, sign-off |
-| dec_clk | 16.667 ns (60 MHz) | met at ss | k11 |
-| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k11 |
-| scan_clk | 40 ns (25 MHz) | setup and hold met | k11 |
-| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.030 ns at ff | k11 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k11 |
-| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k11 |
-| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k11 |
-| Clock skew | 0.6 ns core_clk, 0.5 ns others | **missed**: core_clk 1.04 ns, dec 0.05, moda 0.08, modb 0.06, scan_clk 1.41 ns (extracted, ss, `scripts/clock_targets.tcl`; k8: 0.97 and 1.34) | k11 |
-| Insertion delay | 3.5 ns core_clk, 3.0 ns others | **missed**: core_clk 5.02 ns, dec 1.98, moda 1.91, modb 1.84, scan_clk 5.10 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k8: 4.88 and 4.94) | k11 |
-| Clock-pin edge | 150 ps at tt | met: 97.4 ps at worst (k8: 109.57 ps) | k11 |
-| Recovery and removal | met on every reset flop | met at ss, tt and ff | k11 |
-| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes | k11 |
-| Starting utilization | 45% | 45.03% with taps before placement, 47.81% routed (main's capped core: 45.14%, run k12) | k11 |
-| Outline | 1.6:1, long side east-west, die at most 7.1e6 um2 | **missed in k11**: core 3346.50 x 2091.68 um (1.600), die 7,115,403 um2; main's capped core is 3342.36 x 2088.96 um, die 7,097,507 um2 (k12, placed only) | k11 |
-| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k11 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | 0.85% on VDD, 0.86% on VSS (estimate; 188.1 mW in all, estimate) | k11 |
-| Placed cells | about 38,000 | 38,769 logic cells in the sign-off command's count; 41,967 from synthesis | k11 |
+| core_clk | 13.333 ns (75 MHz) | met: setup WNS +0.311 ns at ss (k11: +0.351 ns, k8: +0.083 ns) | k14, sign-off |
+| dec_clk | 16.667 ns (60 MHz) | met at ss | k14 |
+| moda_clk, modb_clk | 15.15 ns (66 MHz) | met at ss | k14 |
+| scan_clk | 40 ns (25 MHz) | setup and hold met | k14 |
+| Hold | met at ss and at ff, 50 ps uncertainty | met in both modes at ss, tt and ff, worst +0.029 ns at ff (scan) | k14 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in both SDCs; `sdc` passes | k14 |
+| Ingress ports | 7.5 ns in and out of 16.667 ns | in the SDC; `constrained` passes | k14 |
+| Carrier ports | 7.0 ns in, 8.0 ns out of 15.15 ns | in the SDC; `constrained` passes | k14 |
+| Clock skew | 0.6 ns core_clk, 0.5 ns others | **missed on scan_clk**: 0.87 ns; core_clk 0.58 ns (met), dec 0.05, moda 0.15, modb 0.06 (extracted, ss, `scripts/clock_targets.tcl`; k11: 1.04 and 1.41) | k14 |
+| Insertion delay | 3.5 ns core_clk, 3.0 ns others | **missed**: core_clk 4.99 ns, dec 1.96, moda 2.01, modb 1.98, scan_clk 5.06 ns (latest sink, extracted, ss, `scripts/clock_targets.tcl`; k11: 5.02 and 5.10) | k14 |
+| Clock-pin edge | 150 ps at tt | met: 112 ps at worst (k11: 97.4 ps) | k14 |
+| Recovery and removal | met on every reset flop | met at ss, tt and ff | k14 |
+| Slew, capacitance, fanout | Liberty limits, 1.5 ns slew in the SDC | met in both modes at ss, tt and ff; `electrical` passes | k14 |
+| Starting utilization | 45% | 45.13% with taps at the grid stage (the core capped at the die-area limit), 48.15% routed | k14 |
+| Outline | 1.6:1, long side east-west, die at most 7.1e6 um2 | met: core 3342.36 x 2088.96 um (1.600), die 7,097,507 um2 (`goals` passes) | k14 |
+| Routing layers | signals met1 to met4, met5 grid | routed on met1 to met4, 0 router markers, 0 DRC markers in the kit deck; `routing` and `drc` pass | k14 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.87% on VDD, 0.88% on VSS (estimate; 191.8 mW in all, estimate) | k14 |
+| Placed cells | about 38,000 | 38,781 logic cells in the sign-off command's count; 41,991 from synthesis | k14 |
 | Ingress acceptance | 100% | 100% | bench, workload |
 | Carrier words per cycle in a frame | 100% | 100% | bench, workload |
 | Request to first BBHEADER word | at most 6 cycles | 3, also on the first frame after each restart | bench, workload |
-| Restart to ready | at most 64 cycles | 40 (carrier A), 44 (carrier B) | bench, workload |
+| Restart to ready | at most 64 cycles | 40 in workload (both carriers); 56 at most in the 48 frame-opening rounds of `interface_rules` | bench, workload and interface_rules |
 | Stops and restarts per carrier | at least 10 | 11 | bench, workload |
 | PDUs lost, repeated, reordered or corrupted | 0 | 0; 6 PDUs cut at a stop, resumed and CRC-checked | bench, workload |
 
@@ -87,81 +83,94 @@ and its ECO rounds are the flow's own scripted stages.
 
 Closed:
 
-- RTL of every unit at full size (`NUM_BEAMS` = 12), at commit 3a4c76f. Four faults at the
+- RTL of every unit at full size (`NUM_BEAMS` = 12), at commit f39b27e. Four faults at the
   ports of release 1.1's RTL are mended at their causes (`runs/k11_port_faults_build.rst`): a
   PDU or command whose eop word was accepted just before a decoder reset is kept, one-byte PDUs
   leave no gap in a frame, `*_req_ready` is high again at e + 1 after a frame of an odd word
   count, and the restart after a stop that came while the core side finished a cut frame meets
-  64 cycles. The interface and the specification state the new behaviour.
+  64 cycles. A fifth fault, in the frame opening, is mended at its cause: a frame that opened
+  with a resumed class-1 PDU went to class 0 and back, three reader jumps in its first packets,
+  which left a gap in the first frame after a restart and put the restart's ready edge at 65 or
+  66. The fill now serves class 0, then class 1, each queue resuming its own cut PDU first, so a
+  frame switches queue at most once (`runs/k14_all_mends_build.rst`). The interface and the
+  specification state the new behaviour.
 - Testbench: every run passes on the RTL (19 of 19 bench items), with a test for each of the
-  four faults that fails on release 1.1's RTL (`interface_rules`); mutants 26 of 30 over all
-  modules and 20 of 20 in control logic, the four survivors argued equivalent in run b2;
-  coverage 99.1% of lines and 95.7% of branches (all in CI). A copy of the RTL at `NUM_BEAMS`
-  24 passed all twelve bench runs once, outside make.
+  four port faults that fails on release 1.1's RTL (`interface_rules`) and the frame opening
+  test (`frame_opening`, 48 rounds at the end of `interface_rules`, or alone with
+  `+test=frame_opening`), which fails on the RTL before the fill-order mend (commit 25777ad:
+  gaps after words 24 to 28, ready at edge 65) and passes on f39b27e (ready by edge 56). The
+  scoreboard checks the fill order: class 0 ahead of class 1, at most one switch, no new cut
+  beside a pending fragment. Mutants 26 of 30 over all modules and 20 of 20 in control logic,
+  the same four survivors argued equivalent in run b2; coverage 99.40% of lines and 98.30% of
+  branches (all in CI). A copy of the RTL at `NUM_BEAMS` 24 passed all twelve bench runs once,
+  outside make, at commit 3a4c76f; not repeated at f39b27e.
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
-- In k11, every check of the sign-off command but `goals`: lock, design, size, structure,
-  bench, coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (24
-  of 24), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc,
-  routing, ir, lvs, drc with the kit deck and clocks. Timing in both modes at ss, tt and ff
+- In k14, every check of the sign-off command (29): lock, design, size, structure, bench,
+  coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (24 of
+  24), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing,
+  ir, lvs, drc with the kit deck, clocks and goals. Timing in both modes at ss, tt and ff
   (setup, hold, recovery and removal), slew, capacitance and the clock-pin edge.
-- Scan shift simulation through all sixteen chains of k11's final netlist (16 passed; the
+- Scan shift simulation through all sixteen chains of k14's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
-- Clock skew and insertion of dec_clk, moda_clk and modb_clk (k11).
-- The clock stage of run c6 built from an empty folder (k11).
-- ECO rounds: round two's last figure, on the earlier extraction read back net by net, was the
-  sign-off's within 24 ps in k11; no detailed route stopped on a pin without an access point in
-  k5 to k11, since placement keeps met1 pins off the router's grid lines (run a1); both rounds
-  end at 0 router markers and 0 antenna nets.
-- CI time: the CI run of the last landing (commit 9e777ed) passed in 997 s, within the aim of
-  20 minutes. Dry runs of `.ci/run` on clean clones at 3 threads, beside layout runs, exited 0
-  after 23 minutes (67b522c) and 19 minutes (839d0d8, whose stages up to global placement main holds).
+- Clock skew of core_clk, dec_clk, moda_clk and modb_clk, and insertion of dec_clk, moda_clk
+  and modb_clk (k14).
+- The outline: k14's die is 7,097,507 um2 against 7.1e6, after k11 missed it by one row.
+- Hand-off views of k14 (`make views`), read back by `make views-check`: port slack per group
+  and flat timing at slow and fast through the models (flat func setup +0.311 ns at slow, hold
+  +0.031 ns at fast). Pin order, clock and reset map and integration notes rewritten from k14.
+- ECO rounds: round two's last figure, on the earlier extraction read back net by net, read
+  +0.295 ns where the sign-off read +0.311 ns in k14; both rounds end at 0 router markers and 0
+  antenna nets; no detailed route stopped on a pin without an access point in k5 to k14.
+- CI time: the CI run of the last landing (commit 25777ad) passed in 1,011 s, within the aim
+  of 20 minutes. Dry runs of `.ci/run` on clean clones at 3 threads, beside layout and sign-off
+  runs, exited 0 after 1,193 s (commit 36057e1) and 1,434 s (commit aa164dc, which this
+  README's later commit changes only in its text).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
-- **The layout of the mended RTL is not signed off.** k11 fails the die-area goal (7,115,403
-  against 7.1e6 um2). Main's flow caps the core at the limit and moves the timing-driven pass of
-  global placement after the routability iterations, and its route stage survives an incremental
-  global route that ends congested. Run k13, the first build of that flow, reached its first ECO round before it was stopped (detailed route at 0 router markers, extraction
-  -2.58 ns, the round's repair -0.158 ns on the read-back)
-  (`runs/k13_signoff_build.rst`), so no layout of main's flow has been signed off yet, and
-  the sign-off of the mended RTL waits on it. k13's route stage read -3.40 ns on global routes
-  against k11's -0.29 ns (-1.83 ns on a full global route of its database, a bank read path
-  through a 0.76 pF repeater net); not traced further.
-- With the capped core, the starting utilization is 45.14% by the grid stage's count, since a
-  core at exactly 45% would need about 7.12e6 um2 of die with the mended RTL.
-- The block is not signed off on the project's own clock target either. In k11, core_clk
-  insertion 5.02 ns against 3.5 and skew 1.04 ns against 0.6, scan_clk 5.10 and 1.41 ns against
-  3.0 and 0.5 (k9, the same clock stage on k6's placement: 4.81 / 0.67 and 4.88 / 1.12 ns). This
-  target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1 to k11, c5, c6);
-  the budget in `doc/spec.rst` (Timing budgets) and runs c4, c5 and c6 give the cause per
-  segment. By that budget scan_clk cannot reach 3.0 ns through the core tree of this floorplan.
-- The ECO's read-back is optimistic after round one: in k11 it read +0.312 ns where the next
-  extraction read +0.15 ns, as in k9. The read-back keeps the extraction only for nets whose
-  pins are unchanged, so a rewired net on a detour is read light. Round two ended within 24 ps
-  of sign-off in k11; not fixed.
-- The first ECO round still spends three antenna rounds (167, 21 and 4 nets in k11, cause in
-  run a1), and its leftover nets take antenna buffers, which the antenna step may put on a
-  clock net (k9).
-- 768 cells drive no load in k11's final database: 752 are the tree builder's dummy loads
+- The block is not signed off on the project's own clock target. In k14, core_clk insertion
+  4.99 ns against 3.5 (its skew, 0.58 ns, meets 0.6), scan_clk 5.06 ns and 0.87 ns against 3.0
+  and 0.5. This target has missed in every run (t1, c2, f1, c3, f4, e2, e3, e5, e6, c4, g1, k1
+  to k14, c5, c6); the budget in `doc/spec.rst` (Timing budgets) and runs c4, c5 and c6 give
+  the cause per segment. By that budget scan_clk cannot reach 3.0 ns through the core tree of
+  this floorplan.
+- The route stage repairs the routes that its incremental global routes lay, but not their
+  cause: in k13 the routes round the east end of bank 7 came from congestion at the edge of
+  bank 6 in the capped core, and k14 needed a second repair pass (-0.450 ns after the first).
+  Not traced to the placement.
+- The starting utilization is 45.13% by the grid stage's count with the core capped at the
+  die-area limit; a core at exactly 45% would need about 7.12e6 um2 of die.
+- The ECO's read-back after round one is optimistic: in k14 it read +0.309 ns where the next
+  extraction read +0.24 ns. It keeps the extraction only for nets whose pins are unchanged, so
+  a rewired net on a detour is read light; not fixed.
+- The first ECO round still spends three antenna rounds (186, 25 and 7 nets in k14, cause in
+  run a1), and its leftover nets take antenna buffers (5 in k14), which the antenna step may put
+  on a clock net (k9).
+- 773 cells drive no load in k14's final database: 757 are the tree builder's dummy loads
   (`clkload*`), which the clock stage keeps although it rebuilds the tree above the leaves, and
   16 are the buf_4 cells that synthesis put on the tied-low `scan_out` ports, left without load
-  once the chains drive those ports. Neither is removed yet.
-- Coverage of branches fell from 97.1% to 95.7% with the mends: the writer's input-stage hold
-  branches (`s1_open`, `s1_advance`), which the decoder-reset flush no longer reaches, and the
-  `else` branches of `if (advance)` in `bbf_gse_encap` are not hit by any test.
-- Weaknesses of the four new tests, listed in `runs/k11_port_faults_build.rst`: the decoder
-  reset test sends to beam 0, class 0 only and cuts no multi-word configuration packet; the
-  restart test runs on carrier B only and the gap test on carrier A only, with random arrivals;
-  the e + 1 ready edge is checked only in the odd-frame test; `NUM_BEAMS` 24 is not in the
-  sign-off bench.
+  once the chains drive those ports (counted by an odb script outside make). Neither is removed
+  yet.
+- Coverage: three stall arms of `bbf_gse_encap` (the `else` of `if (advance)` in INFO, HEADER_0
+  and HEADER_1) are not hit, and by reading the scheduler, packer and encapsulator no input
+  reaches them (the chunk registers are empty when a frame opens and the packer takes the INFO
+  chunk in HEADER_0); the `scan_mode` arms of the reset logic and the scheduler's arms for a
+  beam outside the configured set are not hit either. None is excluded from the count.
+- Weaknesses of the tests: the decoder reset test sends to beam 0, class 0 only and cuts no
+  multi-word configuration packet; the restart test runs on carrier B only and the gap and
+  frame-opening tests on carrier A only; the e + 1 ready edge is checked only in the odd-frame
+  test; the frame-opening test relaxes its order checks for a class-0 PDU committed within 300
+  core cycles of the frame's staging, and its check of a class-0 first fragment beside a
+  pending class-1 fragment has never been seen to fire; `NUM_BEAMS` 24 is not in the sign-off
+  bench.
 - By reasoning, the stop hold of the restart mend has a margin of about 9 to 22 ns when a frame
   request is accepted in the last cycle before a one-cycle carrier reset; no test covers it.
-- The fill rule that removed the gap offers a PDU committed during a frame 34 to 65 core cycles
-  after its commit (interface, fill rules); the bench does not measure that bound.
-- The pin order, clock and reset map and integration notes in `doc/` are release 1.1's (run
-  k7) and were not rewritten from k11. On k11, `make views` and `make views-check` ran and
-  passed, but a build that fails the die-area goal is no hand-off.
+- The fill rule that removed the one-byte gap offers a PDU committed during a frame 34 to 65
+  core cycles after its commit (interface, fill rules); the bench does not measure that bound.
+- The fill order pads the rest of a frame that left class 0 with a PDU that did not fit whole
+  (beside a class-1 fragment) where a class-1 PDU could have been cut; the cost in data-field
+  bytes has not been measured.
 - The review case in which both carriers' plans alternate on two beams: one carrier sends
   about half its frames as padding (`FIGURE ownership_pad_pct` 52.7 in the bench).
 
