@@ -149,3 +149,11 @@ In seconds, at 10 threads beside the other runs named above: global placement 52
 42, clock 293, shift hold 28, route stage 787, detailed route 1,428, first ECO round 1,643
 (its second start), second ECO round 619, fill and GDS about 60; the sign-off command 1,867 at 14 threads (08:17:55 to 08:49:02) and
 the own checks about 250.
+
+Number of beams
+---------------
+
+Outside make, a copy of the RTL of f39b27e with ``NUM_BEAMS`` 24 (the bench of commit 50561a8
+unchanged) was built with the sign-off command's own build and compile lines and passed all
+twelve bench runs at seed 1 (``frame_opening``: ready within 56 edges, 591 frames checked).
+That run is not scripted in the project.

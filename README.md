@@ -102,8 +102,9 @@ Closed:
   scoreboard checks the fill order: class 0 ahead of class 1, at most one switch, no new cut
   beside a pending fragment. Mutants 26 of 30 over all modules and 20 of 20 in control logic,
   the same four survivors argued equivalent in run b2; coverage 99.40% of lines and 98.30% of
-  branches (all in CI). A copy of the RTL at `NUM_BEAMS` 24 passed all twelve bench runs once,
-  outside make, at commit 3a4c76f; not repeated at f39b27e.
+  branches (all in CI). A copy of the RTL at `NUM_BEAMS` 24 (f39b27e, bench of commit 50561a8)
+  passed all twelve bench runs once at seed 1, built outside make with the command's own build
+  line; that run is not scripted in the project.
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - In k14, every check of the sign-off command (29): lock, design, size, structure, bench,
