@@ -404,31 +404,27 @@ class Block:
     # FILL DECISION
 
     def class_order(self, beam):
-        pair = [self.buffer.queues[2 * beam], self.buffer.queues[2 * beam + 1]]
-        order = collections.deque((queue, False) for queue in pair)
-        for queue in pair:
-            if queue.in_fragmentation():
-                order.appendleft((queue, True))
-        return order
+        return collections.deque([self.buffer.queues[2 * beam], self.buffer.queues[2 * beam + 1]])
 
     def fill(self, beam, dfl, packets, at_boundary=None):
         field = bytearray()
         remaining = dfl
 
-        # The order is fixed at the frame start and never goes back, so a class 0 PDU that
-        # arrives after the frame has moved on to class 1 waits for the next frame.
+        # The order is class 0, then class 1, and a queue with a PDU in fragmentation resumes it
+        # first. It never goes back, so a class 0 PDU that arrives after the frame has moved on to
+        # class 1 waits for the next frame. While class 1 has a PDU in fragmentation, a class 0 PDU
+        # that does not fit whole makes class 1 current, and that frame cuts no class 1 PDU.
         order = self.class_order(beam)
+        class_zero_waits = False
         while remaining > 0:
             if at_boundary is not None:
                 at_boundary(len(packets))
-            while order:
-                queue, resume = order[0]
-                serving = queue.in_fragmentation() if resume else bool(queue.pdus)
-                if serving:
-                    break
+            while order and not order[0].pdus:
                 order.popleft()
             if not order:
                 break
+            queue = order[0]
+            other = self.buffer.queues[queue.number ^ 1]
             pdu = queue.pdus[0]
             total = len(pdu.data)
             if queue.in_fragmentation():
@@ -449,7 +445,11 @@ class Block:
                     kind = "whole"
                     count = total
                     packet = gse_whole(pdu.ptype, pdu.data)
-                elif remaining >= 8 and total >= 2:
+                elif queue.number % 2 == 0 and other.in_fragmentation():
+                    order.popleft()
+                    class_zero_waits = True
+                    continue
+                elif remaining >= 8 and total >= 2 and not class_zero_waits:
                     kind = "first"
                     count = min(remaining - 7, total - 1)
                     packet = gse_first(queue.number, total + 2, pdu.ptype, pdu.data[:count])

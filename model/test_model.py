@@ -81,17 +81,17 @@ class FillDecision(unittest.TestCase):
         block = queued_block([model.Pdu(5, 1, 0x0800, bytes(30)), model.Pdu(5, 0, 0x0800, bytes(20))])
         self.assertEqual(single_frame(block, 5, 34), [("whole", 10, 20), ("first", 11, 3)])
 
-        # A class 0 PDU that arrives while class 1 is cut waits for the class 1 fragment.
+        # A class 0 PDU that arrives while class 1 is cut goes ahead of the class 1 fragment.
         block.receive(model.ingress_words(model.Pdu(5, 0, 0x0800, bytes(20))))
-        self.assertEqual(single_frame(block, 5, 60), [("last", 11, 27), ("whole", 10, 20), ("padding", -1, 2)])
+        self.assertEqual(single_frame(block, 5, 60), [("whole", 10, 20), ("last", 11, 27), ("padding", -1, 2)])
 
-    def test_resume_then_class_zero_then_class_one(self):
+    def test_class_zero_then_resume_then_class_one(self):
         block = queued_block([model.Pdu(5, 1, 0x0800, bytes(30))])
         self.assertEqual(single_frame(block, 5, 20), [("first", 11, 13)])
         block.receive(model.ingress_words(model.Pdu(5, 0, 0x0800, bytes(20))))
         block.receive(model.ingress_words(model.Pdu(5, 1, 0x0800, bytes(10))))
         self.assertEqual(single_frame(block, 5, 100),
-                         [("last", 11, 17), ("whole", 10, 20), ("whole", 11, 10), ("padding", -1, 38)])
+                         [("whole", 10, 20), ("last", 11, 17), ("whole", 11, 10), ("padding", -1, 38)])
 
     def test_class_zero_arrival_waits_for_next_frame(self):
         block = queued_block([model.Pdu(5, 1, 0x0800, bytes(20)), model.Pdu(5, 1, 0x0800, bytes(20))])
@@ -100,11 +100,21 @@ class FillDecision(unittest.TestCase):
                          [("whole", 11, 20), ("whole", 11, 20), ("padding", -1, 52)])
         self.assertEqual(single_frame(block, 5, 30), [("whole", 10, 20), ("padding", -1, 6)])
 
-    def test_class_one_fragment_resumed_before_class_zero(self):
+    def test_class_zero_ahead_of_class_one_fragment(self):
         block = queued_block([model.Pdu(5, 1, 0x0800, bytes(20)), model.Pdu(5, 1, 0x0800, bytes(100))])
         arrivals = {1: [model.Pdu(5, 0, 0x0800, bytes(20))]}
         self.assertEqual(single_frame(block, 5, 80, arrivals), [("whole", 11, 20), ("first", 11, 49)])
-        self.assertEqual(single_frame(block, 5, 100), [("last", 11, 51), ("whole", 10, 20), ("padding", -1, 18)])
+        self.assertEqual(single_frame(block, 5, 100), [("whole", 10, 20), ("last", 11, 51), ("padding", -1, 18)])
+
+    def test_class_zero_left_for_class_one_fragment(self):
+        # A class 0 PDU that does not fit whole beside a class 1 fragment is not cut: class 1
+        # resumes, cuts nothing new, and the class 0 PDU is cut in the next frame.
+        block = queued_block([model.Pdu(5, 1, 0x0800, bytes(100))])
+        self.assertEqual(single_frame(block, 5, 50), [("first", 11, 43)])
+        block.receive(model.ingress_words(model.Pdu(5, 0, 0x0800, bytes(200))))
+        block.receive(model.ingress_words(model.Pdu(5, 1, 0x0800, bytes(100))))
+        self.assertEqual(single_frame(block, 5, 100), [("last", 11, 57), ("padding", -1, 36)])
+        self.assertEqual(single_frame(block, 5, 100), [("first", 10, 93)])
 
     def test_owned_beam_is_padding(self):
         block = queued_block([model.Pdu(0, 0, 0x0800, bytes(20))])
