@@ -105,6 +105,9 @@ Closed:
   branches (all in CI). A copy of the RTL at `NUM_BEAMS` 24 (f39b27e, bench of commit 50561a8)
   passed all twelve bench runs once at seed 1, built outside make with the command's own build
   line; that run is not scripted in the project.
+- The Python reference model fills frames in the same order (`make model-test`, 25 tests, one
+  of them on a class-0 PDU left for a class-1 fragment); `model/gen_cases.py` writes the same
+  `tests/cases` files with it.
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
 - In k14, every check of the sign-off command (29): lock, design, size, structure, bench,
