@@ -128,8 +128,8 @@ Closed:
   antenna nets; no detailed route stopped on a pin without an access point in k5 to k14.
 - CI time: the CI run of the last landing (commit 25777ad) passed in 1,011 s, within the aim
   of 20 minutes. Dry runs of `.ci/run` on clean clones at 3 threads, beside layout and sign-off
-  runs, exited 0 after 1,193 s (commit 36057e1) and 1,434 s (commit aa164dc, which this
-  README's later commit changes only in its text).
+  runs, exited 0 after 1,193 s (commit 36057e1) and 1,434 s (commit aa164dc; the commits after it
+  change the README, the run record and the reference model, which CI does not run).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
