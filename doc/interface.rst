@@ -620,10 +620,14 @@ At each packet boundary, with ``R`` bytes of the data field left:
    queue in the order becomes current, and after the last the rest is
    padding. Class 0 is not served again in a frame once it has been found
    without a PDU at a packet boundary. While class 1 has a PDU in
-   fragmentation, a class-0 PDU that does not fit whole is not cut: class 1
+   fragmentation with ``L`` bytes left, a class-0 PDU of ``N`` bytes is sent
+   whole only if ``R >= 4 + N + 3 + L + 4``, so that the last fragment still
+   fits after it. A class-0 PDU that does not is neither sent nor cut: class 1
    becomes current instead, and that frame cuts no class-1 PDU, so the
    class-0 PDU is cut in a later frame. A frame therefore switches queue at
-   most once.
+   most once. A cut class-1 PDU goes on in every later frame of its beam that
+   the carrier owns: as its last fragment when the data field holds it, and
+   otherwise as a middle fragment that fills the data field.
 #. To resume a PDU with ``L`` bytes left, send the last fragment (``n = L``)
    if ``R >= 3 + L + 4``. Otherwise, if ``R >= 4`` and ``L >= 2``, send a middle
    fragment with ``n = min(R - 3, L - 1)``. Otherwise the rest is padding.

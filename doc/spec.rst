@@ -420,13 +420,23 @@ A queue with a PDU in fragmentation (at most one of the two can be) resumes
 it as its first packet in the frame, since the cut PDU is at the head of its
 queue. Once class 0 has been found empty at a packet boundary, the frame does
 not go back to it, and a class-0 PDU committed after that waits for the next
-frame of its beam. While class 1 has a PDU in fragmentation, a class-0 PDU
-that does not fit whole is not cut, and class 1 becomes current instead, so
-that a beam never has two PDUs in fragmentation and saturated class-0
-traffic cannot strand a cut class-1 PDU. That frame cuts no class-1 PDU and
-pads where one would be cut, so that a class-1 PDU cut at every frame end
-cannot strand a long class-0 PDU in turn. A frame therefore has at most one
-queue switch, two reader jumps with the one at the frame start.
+frame of its beam. While class 1 has a PDU in fragmentation, class 0 keeps
+room for its last fragment: a class-0 PDU is sent whole only if the last
+fragment still fits after it. A class-0 PDU that does not is not cut, and
+class 1 becomes current instead, so that a beam never has two PDUs in
+fragmentation and saturated class-0 traffic cannot strand a cut class-1 PDU:
+the cut PDU ends in the next frame of its beam whose data field holds its
+last fragment, and until then each frame carries a middle fragment that
+fills its data field. That frame cuts no class-1 PDU and pads where one
+would be cut, so that a class-1 PDU cut at every frame end cannot strand a
+long class-0 PDU in turn. A frame therefore has at most one queue switch,
+two reader jumps with the one at the frame start.
+
+Without the kept room, class-0 packets that fill the data field to within
+6 + ``L`` bytes leave the resume no place, or only a middle fragment of
+``R - 3`` bytes, in every frame while class 0 stays saturated. The room is
+taken off in the whole-packet fit that the reader registers with each
+descriptor (``fit_bytes``), so the fill decision itself is unchanged.
 
 Class 0 goes ahead of a resumed class-1 PDU because the other order, the
 resume, then class 0, then class 1 again, puts three reader jumps into the

@@ -413,7 +413,8 @@ class Block:
         # The order is class 0, then class 1, and a queue with a PDU in fragmentation resumes it
         # first. It never goes back, so a class 0 PDU that arrives after the frame has moved on to
         # class 1 waits for the next frame. While class 1 has a PDU in fragmentation, a class 0 PDU
-        # that does not fit whole makes class 1 current, and that frame cuts no class 1 PDU.
+        # fits whole only if it leaves room for that PDU's last fragment; one that does not makes
+        # class 1 current, and that frame cuts no class 1 PDU.
         order = self.class_order(beam)
         class_zero_waits = False
         while remaining > 0:
@@ -441,7 +442,10 @@ class Block:
                 else:
                     break
             else:
-                if remaining >= 4 + total:
+                reserve = 0
+                if queue.number % 2 == 0 and other.in_fragmentation():
+                    reserve = 3 + (len(other.pdus[0].data) - other.sent) + 4
+                if remaining >= 4 + total + reserve:
                     kind = "whole"
                     count = total
                     packet = gse_whole(pdu.ptype, pdu.data)

@@ -116,6 +116,27 @@ class FillDecision(unittest.TestCase):
         self.assertEqual(single_frame(block, 5, 100), [("last", 11, 57), ("padding", -1, 36)])
         self.assertEqual(single_frame(block, 5, 100), [("first", 10, 93)])
 
+    def test_class_zero_keeps_room_for_class_one_last(self):
+        # Saturated class 0 whose whole packets fill the data field still leaves the last fragment
+        # of a cut class 1 PDU its place in the next frame.
+        block = queued_block([model.Pdu(0, 1, 0x0800, bytes(1162))])
+        self.assertEqual(single_frame(block, 0, 869), [("first", 1, 862)])
+        for _ in range(40):
+            block.receive(model.ingress_words(model.Pdu(0, 0, 0x0800, bytes(75))))
+        self.assertEqual(single_frame(block, 0, 869),
+                         [("whole", 0, 75)] * 7 + [("last", 1, 300), ("padding", -1, 9)])
+        self.assertEqual(single_frame(block, 0, 869), [("whole", 0, 75)] * 11)
+
+    def test_long_class_one_fragment_goes_on_as_middle(self):
+        # With no room for the last fragment class 0 takes nothing, and class 1 fills the field.
+        block = queued_block([model.Pdu(0, 1, 0x0800, bytes(2000))])
+        self.assertEqual(single_frame(block, 0, 869), [("first", 1, 862)])
+        for _ in range(20):
+            block.receive(model.ingress_words(model.Pdu(0, 0, 0x0800, bytes(75))))
+        self.assertEqual(single_frame(block, 0, 869), [("middle", 1, 866)])
+        self.assertEqual(single_frame(block, 0, 869),
+                         [("whole", 0, 75)] * 7 + [("last", 1, 272), ("padding", -1, 37)])
+
     def test_owned_beam_is_padding(self):
         block = queued_block([model.Pdu(0, 0, 0x0800, bytes(20))])
         frame = block.next_frame(0, beam_owned_by_other=True)

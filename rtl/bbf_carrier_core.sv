@@ -126,6 +126,7 @@ module bbf_carrier_core #(
   logic [12:0] word_remainder;
   logic        word_pop;
   logic [12:0] field_bytes;
+  logic [13:0] fit_bytes;
 
   // CHUNKS
   logic        chunk_valid;
@@ -253,6 +254,7 @@ module bbf_carrier_core #(
     .word_remainder   (word_remainder),
     .word_pop         (word_pop),
     .field_bytes      (field_bytes),
+    .fit_bytes        (fit_bytes),
     .pf_valid         (pf_valid),
     .pf_page          (pf_page),
     .pf_queue         (pf_queue),
@@ -275,6 +277,7 @@ module bbf_carrier_core #(
     .tail_page  (tail_page[reader_class*8 +: 8]),
     .tail_word  (tail_word[reader_class*5 +: 5]),
     .field_bytes (field_bytes),
+    .fit_bytes  (fit_bytes),
     .idle       (reader_idle),
     .slot       (slot),
     .rd_valid   (rd_valid),

@@ -51,6 +51,7 @@ module bbf_gse_encap
   input  logic [12:0] word_remainder,
   output logic        word_pop,
   output logic [12:0] field_bytes,
+  output logic [13:0] fit_bytes,
 
   // PAGE FREE
   output logic        pf_valid,
@@ -125,7 +126,9 @@ module bbf_gse_encap
 
   // The order is class 0, then class 1, and a queue with a PDU in fragmentation resumes it first. Once
   // class 0 has no PDU that a packet boundary can take the frame stays on class 1, so a frame has at most
-  // one queue switch, because every switch costs a reader jump and would starve the output FIFO.
+  // one queue switch, because every switch costs a reader jump and would starve the output FIFO. While
+  // class 1 has a PDU in fragmentation, class 0 takes only packets that leave room for its last fragment
+  // (ROOM FOR THE CUT CLASS-1 PDU), so the cut PDU ends in the next frame of its beam that can hold it.
   assign choice = class_one_stage || !has_packet[0];
   assign resume = work_frag[choice];
   assign anything = (has_packet[0] && !class_one_stage) || has_packet[1];
@@ -185,6 +188,18 @@ module bbf_gse_encap
   end
 
   assign field_bytes = field_left;
+
+  // ROOM FOR THE CUT CLASS-1 PDU
+  // While class 1 has a PDU in fragmentation, a class-0 packet fits whole only if it leaves room for
+  // the last fragment of that PDU, 3 + L + 4 bytes, so that the PDU ends in the frame. The reserve is
+  // registered, because work_frag[1] and its bytes left change only at a frame start, when class 1
+  // resumes it, and when class 1 cuts a PDU, and class 0 streams in none of these.
+  logic [12:0] reserve;
+
+  always_ff @(posedge clk)
+    reserve <= work_frag[1] ? ({1'b0, work_frag_left[1]} + 13'd7) : 13'd0;
+
+  assign fit_bytes = (reader_class == 1'b0) ? ({1'b0, field_left} - {1'b0, reserve}) : {1'b0, field_left};
 
   // NEW PDU ARITHMETIC
   // The whole-packet fit and remainder come registered from the reader.
@@ -489,9 +504,10 @@ module bbf_gse_encap
       resumed <= 1'b1;
     end
 
-    // Class 0 is left when it is empty, or when its head PDU does not fit whole while class 1 has a PDU
-    // in fragmentation, which keeps a beam to one PDU in fragmentation. A frame that leaves class 0 with
-    // a PDU cuts no class-1 PDU, so that the class-0 PDU is cut in the next frame.
+    // Class 0 is left when it is empty, or when its head PDU does not fit whole beside the room kept for
+    // class 1's last fragment while class 1 has a PDU in fragmentation, which keeps a beam to one PDU in
+    // fragmentation. A frame that leaves class 0 with a PDU cuts no class-1 PDU, so that the class-0 PDU
+    // is cut in the next frame.
     if (frame_start) begin
       class_one_stage <= 1'b0;
       class_zero_waits <= 1'b0;

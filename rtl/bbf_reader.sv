@@ -13,6 +13,7 @@ module bbf_reader #(
   input  logic [7:0]  tail_page,
   input  logic [4:0]  tail_word,
   input  logic [12:0] field_bytes,           // data field bytes left, stable before each fill decision
+  input  logic [13:0] fit_bytes,             // bytes a whole packet may take, two's complement, stable as field_bytes
   output logic        idle,
 
   // BANK READ PORT
@@ -35,7 +36,7 @@ module bbf_reader #(
   output logic [7:0]  word_page,
   output logic [3:0]  word_index,
   output logic        word_crossing,         // first word on a page after the one before it
-  output logic        word_fits,             // a descriptor head fits whole in field_bytes
+  output logic        word_fits,             // a descriptor head fits whole in fit_bytes
   output logic [12:0] word_remainder,        // field_bytes after that whole packet
   input  logic        word_pop
 );
@@ -282,14 +283,21 @@ module bbf_reader #(
   // The fill decision has no time for a subtraction, so the remainder of a head descriptor is
   // registered with it. It stays exact while the descriptor waits, because field_bytes changes only
   // when a packet starts, and the pop of its descriptor brings a data word to the head (every PDU
-  // has at least one byte).
+  // has at least one byte). The fit is taken against fit_bytes, which is below field_bytes by the
+  // room kept for the last fragment of the other queue, and fit_bytes changes with field_bytes.
   logic [13:0] following_remainder;
   logic [13:0] return_remainder;
   logic [13:0] remainder;
+  logic [14:0] following_slack;
+  logic [14:0] return_slack;
+  logic [14:0] slack;
 
   assign following_remainder = {1'b0, field_bytes} - {1'b0, following_length_header};
   assign return_remainder = {1'b0, field_bytes} - {1'b0, return_length_header};
   assign remainder = second_filled ? following_remainder : return_remainder;
+  assign following_slack = {fit_bytes[13], fit_bytes} - {2'b00, following_length_header};
+  assign return_slack = {fit_bytes[13], fit_bytes} - {2'b00, return_length_header};
+  assign slack = second_filled ? following_slack : return_slack;
 
   // HEAD LOAD
   always_ff @(posedge clk) begin
@@ -298,7 +306,7 @@ module bbf_reader #(
       word_page <= page_store[tag_pointer];
       word_index <= index_store[tag_pointer];
       word_crossing <= crossing_store[tag_pointer];
-      word_fits <= !remainder[13];
+      word_fits <= !slack[14];
       word_remainder <= remainder[12:0];
     end
   end
