@@ -166,8 +166,8 @@ proc read_extraction {} {
     }
     set estimated [dict merge $estimated $left_out]
   }
-  # An internal net is found with its brackets escaped, and a port's net only by its bus bit,
-  # as scan_in[9] was once the scan ECO had put a hold buffer on it (run k14).
+  # An internal net is found with its brackets escaped, and a port's net (scan_in[9] once a
+  # hold buffer sits on it) only by its bus bit.
   foreach net [dict keys $estimated] {
     set sta_net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $net]]
     if {[llength $sta_net] == 0} {

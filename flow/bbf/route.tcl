@@ -7,9 +7,8 @@ load_stage shift_hold
 # makes. Made outside it on placement estimates, a new net crashed the router's callback in
 # the detailed placement that followed (run g1).
 proc legalize {{repair {}} {parasitics -placement}} {
-  # The estimate comes before the incremental route starts: once an incremental route has
-  # ended congested, starting the next one leaves no routes to estimate from (EST-0005, run
-  # k13).
+  # The estimate comes before the incremental route starts, because after a congested
+  # incremental route the next start leaves no routes to estimate from (EST-0005).
   if {$repair ne ""} {
     estimate_parasitics $parasitics
   }
@@ -68,11 +67,9 @@ legalize {repair_timing -setup -hold -hold_margin 0.03}
 # 35 cells resized for slew and capacitance in 38 s, and 57 cells sized up and 137 hold
 # buffers in 130 s.
 # The incremental route that closes a repair reroutes every net that the repair, its hold
-# buffers and the legalization touched, and nothing times those new routes. On run k13 it ended
-# congested, with nets of the worst path laid round the east end of bank 7, and the estimate
-# fell from +0.002 ns at the end of the repair to -3.40 ns; a second pass on k13's groute.odb
-# took it to -0.82 ns in 48 s at 4 threads. The repair therefore runs again, up to three
-# passes, until the routes that the last pass laid meet setup.
+# buffers and the legalization touched, and where it is congested it can lay them round a
+# bank. The repair therefore runs again on those routes, up to three passes, until the routes
+# that the last pass laid meet setup.
 for {set pass 1} {$pass <= 3} {incr pass} {
   legalize {
     repair_design_with_scan_nets
