@@ -28,7 +28,7 @@ modb_clk           east, y 883    171        5         1.92 to 1.98  0.06       
 scan_clk, all      south, x 2207  12,240     8 to 14   4.19 to 5.05  0.87       3.0, 0.5 (miss)
 =================  =============  =========  ========  ============  =========  ===============
 
-``core_clk`` misses its insertion target and meets its skew target, which k7 missed (0.97 ns).
+``core_clk`` misses its insertion target and meets its skew target.
 ``scan_clk`` misses both. The SRAM clock pins, left out of the register counts, see 4.52 to
 4.85 ns on ``core_clk`` and 4.59 to 4.92 ns on ``scan_clk``.
 
@@ -38,9 +38,8 @@ scan_clk, all      south, x 2207  12,240     8 to 14   4.19 to 5.05  0.87       
   is stopped and idle) is copied beside each of its clkbuf_16 leaves, 246 copies for carrier A
   and 296 for carrier B, each with the gate's enable and ``scan_en``. Taps group leaves and
   copies, and 2,491 balance cells sit on leaf inputs. Each of the 18 SRAM clock pins has an
-  ungated clkbuf_16 leaf of its own beside it. New since k7, taps and branch points are kept
-  off the macros, and a trunk edge that would cross a macro turns at a corner beside it (10
-  corners in k14). The ECO gives a register clock pin over 200 um from its leaf a copy of the
+  ungated clkbuf_16 leaf of its own beside it. Taps and branch points are kept off the macros,
+  and a trunk edge that would cross a macro turns at a corner beside it (10 corners in k14). The ECO gives a register clock pin over 200 um from its leaf a copy of the
   leaf on the leaf's input, halfway between the leaf and the pin (6 copies in k14).
 - scan_clk: besides its direct input to the core mux, a branch buffer, a repeater and one delay
   cell after its pin buffer feed each other mux.
@@ -65,8 +64,7 @@ core_rst_n  ``u_core_reset.u_reset_sync``  sequencer, then ``u_core_reset.region
 The port resets assert at once in their own domain. Every reset releases through two flops of
 its clock. The core regions are 0 (ingress core side, writer, configuration), 1 (link, queue
 state, banks), 2 and 3 (carrier A and B core sides). A carrier reset reaches its core side only
-as the FIFO flush, which is the abort of that carrier core. New since k7, a decoder reset
-starts the core side of the ingress flush only once the writer has taken every word that the
+as the FIFO flush, which is the abort of that carrier core. A decoder reset starts the core side of the ingress flush only once the writer has taken every word that the
 port accepted before ``dec_rst_n`` fell.
 
 #. ``core_rst_n`` falls and ``core_closing`` rises. It reaches the ``dec_clk``, ``moda_clk`` and

@@ -101,7 +101,7 @@ Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east ed
 dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
 the west edge). The south edge runs from west to east in the order of the table. Spans run
 between pin centres, measured from the south-west corner of the die in the final database of
-run k14, where every pin stands where it stood in run k7.
+run k14. The pin positions are those of release 1.1.
 
 =======  ==================================================  ==================
 Edge     Pins in order                                       Span (um)
@@ -170,8 +170,7 @@ The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and 
 take a 50% duty cycle. The worst of these half-cycle paths (bank 0 ``dout1[26]`` to its
 capture register) had 1.40 ns of setup slack at ss in run k14, on the sign-off extraction with
 the SDC derates (``make integration-figures``), so the low phase may fall short of 6.667 ns by
-less than that. The margin is smaller than k7's (2.31 ns, on bank 7). The figure rests on the
-typical-only SRAM view and is an estimate.
+less than that. The figure rests on the typical-only SRAM view and is an estimate.
 
 The port budgets of the SDC count from the mean clock arrival at the block's registers:
 
@@ -227,9 +226,9 @@ releases need no order between them.
   in its own reset. A carrier clock stopped any other way holds the core in its closing step
   until that carrier is reset.
 - A reset of one domain leaves the others running. Each port reopens on its own FIFO flush, as
-  the Resets section of the Korimako-BBF interface gives for each port. New since k7, a
-  ``dec_rst_n`` pulse keeps every word that transferred before it fell, and the ingress flushes
-  its core side only once the writer has taken them.
+  the Resets section of the Korimako-BBF interface gives for each port. A ``dec_rst_n`` pulse
+  keeps every word that transferred before it fell, and the ingress flushes its core side only
+  once the writer has taken them.
 
 The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
 to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
@@ -278,9 +277,9 @@ Chains             Clock         Flops in each
 14                 ``moda_clk``  169
 =================  ============  =============
 
-Carrier A's chain is now chain 14 (chain 15 in k7), and the core and carrier chains are longer
-than k7's, so the test patterns must come from k14's netlist. The scan shift simulation of run
-k14's final netlist passed on all 16 chains.
+Carrier A's chain is chain 14. The chain lengths depend on the netlist, so the test patterns
+must come from the final netlist of the release. The scan shift simulation of run k14's final
+netlist passed on all 16 chains.
 
 
 Keep-outs and routing over the block
