@@ -99,10 +99,13 @@ layout covers are in run records c2 and f1.
      - Saturated class 0 strands a cut class-1 PDU, and its reassembly times
        out.
      - minor
-     - A PDU in fragmentation is resumed first within its queue, and while
-       class 1 has one, a class-0 PDU that does not fit whole is not cut and
-       class 1 becomes current.
-     - fragments (class 1 cut while class 0 is saturated)
+     - A PDU in fragmentation is resumed first within its queue. While class
+       1 has one, class 0 sends a PDU whole only if the last fragment still
+       fits after it, and a class-0 PDU that does not is not cut and class 1
+       becomes current.
+     - fragments (class 1 cut while class 0 is saturated), and its section
+       ``class_one_resume`` (class-0 PDUs that fill the data field beside a
+       cut class-1 PDU, six sizes)
    * - R12
      - The core sized without tap cells starts at 46% instead of 45%.
      - minor
