@@ -158,6 +158,13 @@ for {set column 0} {$column < 3} {incr column} {
 create_blockage -region [list $array_x0 [expr {$south_y + $bank_height + $halo}] \
   [expr {$array_x0 + $array_width}] [expr {$north_y - $halo}]] -max_density $channel_density
 
+# LINK MACRO SIDES
+# The link SRAM's side pins and the north banks' read data meet beside and below it, and a
+# carrier's reader drawn there by its timing can fill the area past what global routing clears,
+# so the area takes the channel density as well.
+create_blockage -region [list [expr {$link_x - $link_side}] [expr {$north_y + $bank_height + $halo}] \
+  [expr {$link_x + $link_width + $link_side}] [expr {$link_y + $link_height}]] -max_density $channel_density
+
 # PINS
 proc port_names {patterns} {
   set names {}

@@ -32,6 +32,7 @@ set bank_gap 60.0
 set centre_channel 120.0
 set halo 5.0
 set link_clearance 40.0
+set link_side 100.0
 
 # Global routing overflows at the SRAM output pins unless the output edge lies about 0.8 um
 # past a line of the 6.9 um routing grid (2.5 and 3.6 um overflow), so every SRAM keeps that
