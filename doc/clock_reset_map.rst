@@ -8,41 +8,43 @@ that passes ``scan_clk`` while ``scan_mode`` is 1. No clock pin has a buffer of 
 Clocks
 ------
 
-The figures are run k14's at ss, on the sign-off extraction with the SDC derates, for the
+The figures are run k16's at ss, on the sign-off extraction with the SDC derates, for the
 rising edge from the pin. Arrival is the range of late arrivals at a tree's registers and skew
 its width. Cells are counted from the pin to the register. The register counts leave out the 18
 SRAM clock pins, which the project's clock measurement (``scripts/clock_targets.tcl``) counts as
-sinks (10,982 on ``core_clk``). The target is the insertion limit and then the skew limit. The
+sinks (11,008 on ``core_clk``). The target is the insertion limit and then the skew limit. The
 table is written by ``scripts/clock_map.tcl`` (``make clock-map``).
 
 =================  =============  =========  ========  ============  =========  ===============
 Tree               Pin (um)       Registers  Cells     Arrival (ns)  Skew (ns)  Target (ns)
 =================  =============  =========  ========  ============  =========  ===============
-core_clk, ungated  south, x 2198  5,512      9 to 14   4.49 to 4.90  0.40
-core_clk, gate A                  2,726      10 to 13  4.41 to 4.88  0.47
-core_clk, gate B                  2,726      9 to 13   4.49 to 4.99  0.50
-core_clk, all                     10,964     9 to 14   4.41 to 4.99  0.58       3.5, 0.6 (miss)
-dec_clk            west, y 849    934        4         1.91 to 1.96  0.05       3.0, 0.5
-moda_clk           east, y 1583   171        5         1.85 to 2.01  0.15       3.0, 0.5
-modb_clk           east, y 883    171        5         1.92 to 1.98  0.06       3.0, 0.5
-scan_clk, all      south, x 2207  12,240     8 to 14   4.19 to 5.05  0.87       3.0, 0.5 (miss)
+core_clk, ungated  south, x 2198  5,512      8 to 13   3.76 to 4.40  0.64
+core_clk, gate A                  2,739      9 to 12   3.91 to 4.27  0.36
+core_clk, gate B                  2,739      8 to 12   3.87 to 4.34  0.47
+core_clk, all                     10,990     8 to 13   3.76 to 4.40  0.64       3.5, 0.6 (miss)
+dec_clk            west, y 849    934        4         1.91 to 2.03  0.11       3.0, 0.5
+moda_clk           east, y 1583   171        3         1.47 to 1.49  0.02       3.0, 0.5
+modb_clk           east, y 883    171        4         1.75 to 1.78  0.03       3.0, 0.5
+scan_clk, all      south, x 2207  12,266     7 to 14   3.67 to 4.66  0.99       3.0, 0.5 (miss)
 =================  =============  =========  ========  ============  =========  ===============
 
-``core_clk`` misses its insertion target and meets its skew target.
-``scan_clk`` misses both. The SRAM clock pins, left out of the register counts, see 4.52 to
-4.85 ns on ``core_clk`` and 4.59 to 4.92 ns on ``scan_clk``.
+``core_clk`` and ``scan_clk`` miss both targets. The SRAM clock pins, left out of the register
+counts, see 3.91 to 4.34 ns on ``core_clk`` and 4.17 to 4.60 ns on ``scan_clk``.
 
 - dec_clk, moda_clk, modb_clk: the tree builder's clkbuf_16 trees behind the mux.
 - core_clk: the mux drives three clkinv_16 trunks, one for the ungated registers and one for
   each carrier core. A carrier's gate (``bbf_clock_gate``, sdlclkp_4, closed while its carrier
-  is stopped and idle) is copied beside each of its clkbuf_16 leaves, 246 copies for carrier A
-  and 296 for carrier B, each with the gate's enable and ``scan_en``. Taps group leaves and
-  copies, and 2,491 balance cells sit on leaf inputs. Each of the 18 SRAM clock pins has an
-  ungated clkbuf_16 leaf of its own beside it. Taps and branch points are kept off the macros,
-  and a trunk edge that would cross a macro turns at a corner beside it (10 corners in k14). The ECO gives a register clock pin over 200 um from its leaf a copy of the
-  leaf on the leaf's input, halfway between the leaf and the pin (6 copies in k14).
-- scan_clk: besides its direct input to the core mux, a branch buffer, a repeater and one delay
-  cell after its pin buffer feed each other mux.
+  is stopped and idle) is copied beside each of its clkbuf_16 leaves, 240 copies for carrier A
+  and 275 for carrier B in k16, each with the gate's enable and ``scan_en``. Taps group leaves
+  and copies, and delay cells on leaf inputs balance them (1,762 in k16). Each of the 18 SRAM
+  clock pins has an ungated clkbuf_16 leaf of its own beside it. Taps and branch points are
+  kept off the macros, and a trunk edge that would cross a macro turns at a corner beside it
+  (11 corners in k16). The ECO gives a register clock pin over 200 um from its leaf a copy of
+  the leaf on the leaf's input, halfway between the leaf and the pin (none was needed in k16).
+- scan_clk: its pin buffer drives the core mux and, through a branch buffer and a repeater,
+  each other mux. Delay cells on these branches bring the mean arrival through every mux to the
+  same figure (in k16, one toward the core mux, one toward ``moda_clk`` and two toward
+  ``modb_clk``).
 
 Data crosses only through async FIFOs (entries by bits: 16 x 36 and 8 x 38 from ``dec_clk``,
 32 x 36 to each carrier), control through two-flop synchronizers (those named below,

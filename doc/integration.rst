@@ -8,11 +8,11 @@ two modulators on its east edge. Each port's clock and reset enter beside its po
 behaviour is specified in the Korimako-BBF interface, and the clock trees and reset paths are
 drawn in the Korimako-BBF clock and reset map.
 
-The figures below are from run k14 (commit 61644be), which was built from an empty folder,
-and every section was measured again on it. Its sign-off passes (SIGNOFF PASS, 29 checks), and
-so do the scan shift and four-state reset simulations. The project's own insertion targets of
-``core_clk`` and ``scan_clk`` and the skew target of ``scan_clk`` are still missed, so the top
-must budget the latencies given below.
+The figures below are from run k16 (commit acaf1e8), which was built from an empty folder,
+and every section was measured on it, except where a paragraph names run k14. Its sign-off
+passes (SIGNOFF PASS, 29 checks), and so do the scan shift and four-state reset simulations.
+The project's own insertion and skew targets of ``core_clk`` and ``scan_clk`` are missed, so
+the top must budget the latencies given below.
 
 
 Views
@@ -44,50 +44,48 @@ Each model is written in a session of its own, on its corner's sign-off SPEF and
 functional SDC without its driving cells. A port delay counts from the mean clock arrival at the
 block's registers (see Clocks below), and ``write_sdc`` gives that reference as the clock pin of
 one register (``-reference_pin``). That register is the one whose arrival the loaded corner
-puts nearest the mean, and it differs between the corners (for ``dec_clk`` in k14,
-``u_ingress.u_data_fifo.storage_q[14][5]_reg`` at ss and ``storage_q[8][22]_reg`` at ff),
-so each mode has an SDC view at the slow corner and one at the fast corner, each written in a
-session with only its corner loaded. Timing one corner against the other corner's reference
-register was not tried on k14. The reasons for the exceptions stand only in the project's own
+puts nearest the mean, and it differs between the corners, so each mode has an SDC view at
+the slow corner and one at the fast corner, each written in a session with only its corner
+loaded. Timing one corner against the other corner's reference register was not tried. The reasons for the exceptions stand only in the project's own
 constraints. The pin order is listed pin by pin in the Korimako-BBF pin order.
 
-``make views-check`` reads the views back as the top would, and did so on run k14:
+``make views-check`` reads the views back as the top would, and did so on run k16:
 
 - openroad reads the LEF and each model under a wrapper that instantiates ``bbf``, with the
   functional SDC view in which every port delay is moved by the model's insertion (the middle of
-  its clock tree paths, 1.627, 1.620 and 1.637 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
+  its clock tree paths, 1.661, 1.167 and 1.454 ns for ``dec_clk``, ``moda_clk`` and ``modb_clk``
   at ss). Every port path meets its budget at both corners (table below).
 - sta reads ``bbf.v`` with the slow and fast SPEF and the SDC view of each mode at that
-  corner. Every net with a load is annotated. The worst slacks are setup 0.311 and hold
-  0.117 ns at ss, 4.385 and 0.031 ns at ff in ``func``, 13.977 and 0.330 ns at ss, 16.935 and
-  0.029 ns at ff in ``scan``, the same as sign-off's to the picosecond. The ``func`` hold at ss
-  is a removal check, on the reset pin of a FIFO pointer synchronizer. The setup at ff in
+  corner. Every net with a load is annotated. The worst slacks are setup 0.320 and hold
+  0.346 ns at ss, 4.278 and 0.030 ns at ff in ``func``, 13.870 and 0.278 ns at ss, 16.820 and
+  0.030 ns at ff in ``scan``, the same as sign-off's to the picosecond. The setup at ff in
   ``func`` and both setups in ``scan`` are SRAM read paths and estimates. sta also links
-  ``bbf_physical.v`` (444,300 cells, 225 ports with ``VDD`` and ``VSS``), in which only fill
+  ``bbf_physical.v`` (442,753 cells, 225 ports with ``VDD`` and ``VSS``), in which only fill
   and tap cells have no timing view.
 - The GDS has the single top cell ``bbf``, of the abstract's size.
 
-Worst port slack of each group in ns, through the model of run k14 (the sign-off command's
+Worst port slack of each group in ns, through the model of run k16 (the sign-off command's
 slack check, which times every port path flat, passed at every corner):
 
 ==============  ======  ========  ========
 Ports           Budget  Setup ss  Hold ff
 ==============  ======  ========  ========
-``ing_*`` in    7.5     3.138     0.246
-``ing_*`` out   7.5     6.246     0.538
-``cara_*`` in   7.0     4.459     0.376
-``cara_*`` out  8.0     3.936     0.329
-``carb_*`` in   7.0     3.753     0.411
-``carb_*`` out  8.0     3.061     0.309
+``ing_*`` in    7.5     2.821     0.232
+``ing_*`` out   7.5     5.472     0.714
+``cara_*`` in   7.0     4.388     0.267
+``cara_*`` out  8.0     4.093     0.295
+``carb_*`` in   7.0     4.587     0.367
+``carb_*`` out  8.0     4.509     0.244
 ==============  ======  ========  ========
 
-Through the model some ports look better than they are. The table was compared with the
-same port paths timed flat by sta on ``bbf.v``, the SPEF and the SDC view of each corner,
-which agree with sign-off's port figures. ``write_timing_model`` sets the SDC's derates aside, so its
-setup and hold arcs carry no OCV, and an input's setup reads 0.27 to 0.41 ns better than flat at
-ss and its hold 0.09 to 0.11 ns better at ff. Its clock-to-output arc is the longest path to
-each output, so the hold of ``ing_ready``, which also has a shorter one, reads 0.45 ns better at
-ss and 0.12 ns at ff. The outputs' setup at ss reads 0.11 to 0.14 ns worse than flat. The top
+Through the model some ports look better than they are. ``write_timing_model`` sets the SDC's
+derates aside, so its setup and hold arcs carry no OCV. Its clock-to-output arc is the longest
+path to each output, so the hold of ``ing_ready``, which also has a shorter one, reads better
+than flat. Compared on run k14 with the same port paths timed flat by sta on ``bbf.v``, the
+SPEF and the SDC view of each corner, an input's setup read 0.27 to 0.41 ns better than flat at
+ss and its hold 0.09 to 0.11 ns better at ff, the hold of ``ing_ready`` 0.45 ns better at ss
+and 0.12 ns at ff, and the outputs' setup at ss 0.11 to 0.14 ns worse. That comparison was not
+repeated on k16. The top
 should therefore time the block's port paths flat, from ``bbf.v`` and the SPEF, or keep those
 margins. The views were not tried in a top-level floorplan, router or LVS run, and no
 typical-corner model is written.
@@ -101,7 +99,7 @@ Signal pins sit on the die edge, on met3 (2.0 by 0.3 um) on the west and east ed
 dictionary order of its names from south to north (``dec_clk`` first and ``ing_valid`` last on
 the west edge). The south edge runs from west to east in the order of the table. Spans run
 between pin centres, measured from the south-west corner of the die in the final database of
-run k14. The pin positions are those of release 1.1.
+run k16. The pin positions are those of release 1.1.
 
 =======  ==================================================  ==================
 Edge     Pins in order                                       Span (um)
@@ -120,7 +118,7 @@ Power
 -----
 
 The supply ``VDD`` and the ground ``VSS`` run across the block on met5 straps, which end in pins
-on the west and east edges, and the top must connect both edges. The grid as built in run k14
+on the west and east edges, and the top must connect both edges. The grid as built in run k16
 (straps and pin shapes counted by ``make integration-figures``):
 
 ==============  ===============================================================================
@@ -134,15 +132,15 @@ met1            rails of 0.48 um on every cell row
 SRAMs           met5 straps cross each macro and drop onto its met4 ``vccd1`` and ``vssd1`` pins
 ==============  ===============================================================================
 
-The sign-off IR check of run k14 found a static drop of 15.6 mV on ``VDD`` (0.87% of 1.80 V)
-and 15.8 mV on ``VSS`` (0.88%), both at the link SRAM near the north edge, against the limit of
-3% per rail. It took 191.8 mW, the sign-off power check's figure at tt from the testbench
+The sign-off IR check of run k16 found a static drop of 13.5 mV on ``VDD`` (0.75% of 1.80 V)
+and 13.7 mV on ``VSS`` (0.76%), both at the link SRAM near the north edge, against the limit of
+3% per rail. It took 184.3 mW, the sign-off power check's figure at tt from the testbench
 workload's activity, with an ideal supply at every pin shape of each net on met5. Both figures
 rest on the typical-only SRAM views and are estimates.
 
 Drops add up through a hierarchy, so the 3% must cover the chip's grid and the block's
-together. The specification reads the limit at the slow corner as 48 mV. The block takes 15.8
-mV of it, which leaves the top at most 32.2 mV per rail from the chip supply to the block pins.
+together. The specification reads the limit at the slow corner as 48 mV. The block takes 13.7
+mV of it, which leaves the top at most 34.3 mV per rail from the chip supply to the block pins.
 The block's figure holds only with every strap fed at both edges. Fewer pins, or one edge, would
 raise it, and that case was not analyzed.
 
@@ -167,8 +165,8 @@ its phase), not a faster parent clock, because the port budgets of ``cara_*`` an
 are timed against it.
 
 The bank read data leaves the SRAMs after the falling edge of ``core_clk``, and the constraints
-take a 50% duty cycle. The worst of these half-cycle paths (bank 0 ``dout1[26]`` to its
-capture register) had 1.40 ns of setup slack at ss in run k14, on the sign-off extraction with
+take a 50% duty cycle. The worst of these half-cycle paths (bank 3 ``dout1[18]`` to its
+capture register) had 1.30 ns of setup slack at ss in run k16, on the sign-off extraction with
 the SDC derates (``make integration-figures``), so the low phase may fall short of 6.667 ns by
 less than that. The figure rests on the typical-only SRAM view and is an estimate.
 
@@ -184,28 +182,28 @@ The top must therefore clock each neighbour's port registers at about that mean 
 block's clock pin, given below. A neighbour clocked earlier by some amount gains that much setup
 budget and needs as much minimum delay outside for hold, and one clocked later the reverse. The
 table gives the sign-off clocks check's mean arrival over all registers of each clock in run
-k14, from its clock pin driven as in the SDC, with the SDC derates.
+k16, from its clock pin driven as in the SDC, with the SDC derates.
 
 =========================  ============  ========  ========  ========
 Ports                      Clock         ss (ns)   tt (ns)   ff (ns)
 =========================  ============  ========  ========  ========
-``ing_*``                  ``dec_clk``   1.84      1.04      0.70
-``cara_*``                 ``moda_clk``  1.82      1.03      0.70
-``carb_*``                 ``modb_clk``  1.85      1.05      0.71
-``scan_in``, ``scan_out``  ``scan_clk``  4.48      2.57      1.74
+``ing_*``                  ``dec_clk``   1.89      1.07      0.72
+``cara_*``                 ``moda_clk``  1.41      0.79      0.54
+``carb_*``                 ``modb_clk``  1.68      0.95      0.64
+``scan_in``, ``scan_out``  ``scan_clk``  4.07      2.33      1.57
 =========================  ============  ========  ========  ========
 
 The late arrivals at the port registers alone, on the same extraction at ss (``make
-integration-figures``), lie 0.04 to 0.12 ns after those means for the port clocks and spread
-by 0.85 ns for ``scan_clk``, whose first and last chain registers sit on every tree:
+integration-figures``), lie 0.03 to 0.14 ns after those means for the port clocks and spread
+by 0.88 ns for ``scan_clk``, whose first and last chain registers sit on every tree:
 
 =========================  ============  =========  ==================
 Ports                      Clock         Registers  Arrival at ss (ns)
 =========================  ============  =========  ==================
-``ing_*``                  ``dec_clk``   903        1.91 to 1.96
-``cara_*``                 ``moda_clk``  61         1.86 to 1.91
-``carb_*``                 ``modb_clk``  61         1.92 to 1.98
-``scan_in``, ``scan_out``  ``scan_clk``  32         4.19 to 5.04
+``ing_*``                  ``dec_clk``   903        1.91 to 2.03
+``cara_*``                 ``moda_clk``  61         1.47 to 1.49
+``carb_*``                 ``modb_clk``  61         1.75 to 1.78
+``scan_in``, ``scan_out``  ``scan_clk``  32         3.69 to 4.57
 =========================  ============  =========  ==================
 
 No port is timed against ``core_clk``, so its insertion enters no top-level budget.
@@ -232,8 +230,8 @@ releases need no order between them.
 
 The testbench held ``dec_rst_n`` low for 2 to 12 ``dec_clk`` cycles, each carrier reset for 2
 to 12 cycles of its running clock, and ``core_rst_n`` for 100 to 600 ns. Shorter pulses were
-not simulated. In the sign-off of run k14, recovery and removal are met at ss, tt and ff in the
-functional mode, and recovery in scan mode. The four-state reset simulation of the RTL at k14's
+not simulated. In the sign-off of run k16, recovery and removal are met at ss, tt and ff in the
+functional mode, and recovery in scan mode. The four-state reset simulation of the RTL at k16's
 commit passed its 77 checks.
 
 
@@ -252,7 +250,7 @@ sections of the Korimako-BBF interface. For carrier A:
    clock running. ``cara_req_ready`` rises within 64 ``moda_clk`` cycles.
 
 While a carrier is stopped, its output FIFO stays in flush, which holds back only that carrier.
-In the testbench's workload run, as the sign-off of run k14 ran it, each carrier stopped and
+In the testbench's workload run, as the sign-off of run k16 ran it, each carrier stopped and
 restarted 11 times and was ready at most 40 cycles after its release. In the same sign-off, the
 frame-opening part of the ``interface_rules`` run found carrier A ready within 56 edges after
 each of its restarts.
@@ -272,13 +270,13 @@ timed, and a capture cycle (``scan_en`` at 0 in scan mode) has no timing sign-of
 Chains             Clock         Flops in each
 =================  ============  =============
 0                  ``dec_clk``   932
-1 to 11, 13, 15    ``core_clk``  842 or 843
-12                 ``modb_clk``  169
-14                 ``moda_clk``  169
+1 to 9, 11 to 14   ``core_clk``  844 or 845
+10                 ``modb_clk``  169
+15                 ``moda_clk``  169
 =================  ============  =============
 
-Carrier A's chain is chain 14. The chain lengths depend on the netlist, so the test patterns
-must come from the final netlist of the release. The scan shift simulation of run k14's final
+Carrier A's chain is chain 15 and carrier B's chain 10. The chain lengths depend on the netlist, so the test patterns
+must come from the final netlist of the release. The scan shift simulation of run k16's final
 netlist passed on all 16 chains.
 
 
@@ -292,7 +290,7 @@ and met1 to met5 over the whole block, so the top routes nothing across it and r
 from outside. In the layout met5 is free between the straps (25.6 um gaps), but the abstract
 does not offer it.
 
-Written from run k14, that abstract's obstructions stop at y = 2100.08 um,
+Written from run k16, that abstract's obstructions stop at y = 2100.08 um,
 10.6 um short of the north edge, where the block has no shape. Whether top-level cells may abut
 the outline was not checked.
 

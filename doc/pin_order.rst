@@ -8,7 +8,7 @@ from the lower-left corner of the die. The clock is the one that the port's dela
 the functional SDC, or in the scan SDC for the scan ports.
 
 The table is written by ``scripts/pin_order.tcl`` (``make pin-order``) from the final database
-and the SDC views of run k14, so it is regenerated rather than edited.
+and the SDC views of run k16, so it is regenerated rather than edited.
 
 ==============  =========  ============================  =====  =====  =============
 Pin             Direction  Clock                         Side   Layer  Position (um)
