@@ -491,3 +491,28 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 820,720 (sign-off count)
      - k14_all_mends_build.rst
+   * - k15
+     - d8016ae (RTL 408c2a2), from an empty build folder
+     - stopped in the route stage: its first global route kept 774 overflows beside the link
+       SRAM, where carrier B's reader was placed; the incremental route after the first antenna
+       round ran single-threaded for over 20 minutes
+     - -2.02 (placement)
+     - -12.89
+     -
+     - 774
+     -
+     - 768,311 (placement)
+     - k16_fill_room_build.rst
+   * - k16
+     - acaf1e8 (RTL 408c2a2), from an empty build folder
+     - signed off: SIGNOFF PASS, 29 checks, die 7,097,507 um2; route stage three repair passes
+       (-0.054, -0.088, -0.234 on global routes), detailed route 0 markers, extraction +0.33, ECO
+       rounds to +0.3201 on the read-back; clock_targets misses the insertion and skew of
+       core_clk and scan_clk
+     - +0.320 (sign-off, ss)
+     - 0.00
+     - +0.030 (ff)
+     - 0
+     - 0
+     - 791,727 (sign-off count)
+     - k16_fill_room_build.rst

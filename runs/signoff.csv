@@ -21,16 +21,16 @@ bbf,bench_restart_ready_max_cycles_b,40
 bbf,bench_stop_cut_pdus,6
 bbf,bench_stop_cut_pdus_crc_checked,6
 bbf,bench_stop_cut_pdus_resumed,6
-bbf,cell_area_um2,820716
+bbf,cell_area_um2,791727
 bbf,core_area_um2,6.98206e+06
 bbf,die_area_um2,7.09751e+06
-bbf,excepted_endpoints,4638
+bbf,excepted_endpoints,4682
 bbf,exceptions,21
-bbf,hold_slack_ns,0.029217
+bbf,hold_slack_ns,0.030308
 bbf,max_delays_ns,53.333
 bbf,period_ns,13.333
-bbf,power_mw,191.823
-bbf,setup_slack_ns,0.310695
-bbf,synth_cells,41991
-bbf,timed_endpoints,72883
-bbf,wire_length_um,5.05983e+06
+bbf,power_mw,184.339
+bbf,setup_slack_ns,0.320153
+bbf,synth_cells,41794
+bbf,timed_endpoints,72961
+bbf,wire_length_um,4.96542e+06
