@@ -133,10 +133,9 @@ Closed:
   0 antenna nets, and k16 needed no antenna buffer; no detailed route stopped on a pin without
   an access point in k5 to k16.
 - CI time: the CI run of the last landing (commit e2f29d7) passed in 1,062 s, within the aim of
-  20 minutes. A dry run of `.ci/run` on a clean clone of commit acaf1e8 at 3 threads, beside the
-  layout run, exited 0 after 1,331 s (the commits after it change the README, the run records,
-  the integration notes, the clock and reset map, the pin order, the sign-off figures and the
-  pending list).
+  20 minutes. Dry runs of `.ci/run` on clean clones exited 0 after 1,331 s (commit acaf1e8, 3
+  threads, beside the layout run) and 1,100 s (commit c85ec67, 12 threads; the commit after it
+  changes only this line).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
