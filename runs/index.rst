@@ -516,3 +516,24 @@ otherwise. Overflow and DRC count stay empty until a run routes.
      - 0
      - 791,727 (sign-off count)
      - k16_fill_room_build.rst
+   * - b3
+     - a17ac5a
+     - bench: shadow_hold and late_link, which catch a dwell activation decoded from the
+       carrier bit alone and a link read taken twice; both faults passed the bench of 24f2c61
+     -
+     -
+     -
+     -
+     -
+     -
+     - b3_shadow_link_tests.rst
+   * - k17
+     - 24f2c61 (RTL 408c2a2), from an empty build folder; sign-off at a17ac5a
+     - signed off: SIGNOFF PASS, 29 checks; the same figures as k16 in every recorded item
+     - +0.320 (sign-off, ss)
+     - 0.00
+     - +0.030 (ff)
+     - 0
+     - 0
+     - 791,727 (sign-off count)
+     - b3_shadow_link_tests.rst

@@ -25,6 +25,10 @@ the specification's 7.1e6. Of the project's own scripts, scan_shift (16 chains) 
 in `signoff/pending`). The layout figures below are k16's, and `runs/signoff.csv` holds the
 figures that the command recorded for it. `signoff run signoff/bbf.toml --release` on the same
 build gave SIGNOFF PASS with 30 checks, the recorded figures included (`record`, 37 of 37).
+Run k17 rebuilt that layout from an empty build folder in a clean clone of commit 24f2c61 (the
+same flow and RTL), and `make signoff` there with the bench of commit a17ac5a gave **SIGNOFF
+PASS bbf: 29 passed**, with every recorded figure equal to k16's
+(`runs/b3_shadow_link_tests.rst`).
 
 The hand-off views were written from k16 (`make views`; `make views-check` read them back),
 and the pin order (`doc/pin_order.rst`, the same positions as release 1.1), the clock and
@@ -97,7 +101,7 @@ Closed:
   class-1 PDU cut at a frame end was stranded while class-0 packets filled each data field to
   within 6 + L bytes; class 0 now keeps room for the last fragment (commit 408c2a2,
   `runs/k16_fill_room_build.rst`). The interface and the specification state both rules.
-- Testbench: every run passes on the RTL (19 of 19 bench items), with a test for each of the
+- Testbench: every run passes on the RTL (19 of 19 bench items, k17), with a test for each of the
   four port faults that fails on release 1.1's RTL (`interface_rules`), the frame opening test
   (`frame_opening`, 48 rounds at the end of `interface_rules`, or alone with
   `+test=frame_opening`), which fails on the RTL before the fill-order mend (commit 25777ad:
@@ -105,20 +109,27 @@ Closed:
   and the kept-room test (`class_one_resume`, six sizes of class-0 PDU at the end of
   `fragments`, or alone with `+test=class_one_resume`), which fails on the RTL of e2f29d7 (a
   whole class-0 packet leaves 237 bytes beside the 307 of the last fragment, and the cut PDU
-  is not ended in the first frame after the restart) and passes on 408c2a2. The scoreboard
-  checks the fill order: class 0 ahead of class 1, at most one switch, no new cut beside a
-  pending fragment, and the room for the last fragment beside every whole class-0 packet.
-  Mutants 26 of 30 over all modules and 20 of 20 in control logic, the same four survivors
-  argued equivalent in run b2; coverage 99.25% of lines and 98.16% of branches (all in CI).
+  is not ended in the first frame after the restart) and passes on 408c2a2. Two more
+  sections catch faults that passed the bench of commit 24f2c61 (`runs/b3_shadow_link_tests.rst`):
+  `shadow_hold` (end of `config`, or alone with `+test=shadow_hold`) holds written shadow plans
+  through four wraps of each carrier without an activation, and fails on a dwell activation
+  decoded from the carrier bit alone; `late_link` (end of `buffer`, or alone with
+  `+test=late_link`) runs carrier A at an eighth of its rate and commits a page-filling PDU and
+  a third PDU while the reader waits at a page end, and fails on a reader that reads each link
+  twice. The scoreboard checks the fill order: class 0 ahead of class 1, at most one switch,
+  no new cut beside a pending fragment, and the room for the last fragment beside every whole
+  class-0 packet. Mutants 26 of 30 over all modules and 20 of 20 in control logic, the same
+  four survivors argued equivalent in run b2; coverage 99.25% of lines and 98.16% of branches
+  (k17, and all in CI).
 - The Python reference model fills frames in the same order (`make model-test`, 27 tests, two
   of them on the room kept for a class-1 fragment, which fail on the model before it);
   `model/gen_cases.py` writes the same `tests/cases` files with it.
 - Four-state reset simulation in Icarus, with SRAM models that return X on unwritten rows
   and colliding reads, and traffic through every phase (77 passed, in CI).
-- In k16, every check of the sign-off command (29): lock, design, size, structure, bench,
-  coverage, equiv, crossings, grid, antenna, parasitics, electrical, slack, gatesim (24 of
-  24), macros, corners, rtl, mutants, power, placement, exceptions, constrained, sdc, routing,
-  ir, lvs, drc with the kit deck, clocks and goals. Timing in both modes at ss, tt and ff
+- In k16, and in k17 with the bench of a17ac5a, every check of the sign-off command (29):
+  lock, design, size, structure, bench, coverage, equiv, crossings, grid, antenna, parasitics,
+  electrical, slack, gatesim (24 of 24), macros, corners, rtl, mutants, power, placement,
+  exceptions, constrained, sdc, routing, ir, lvs, drc with the kit deck, clocks and goals. Timing in both modes at ss, tt and ff
   (setup, hold, recovery and removal), slew, capacitance and the clock-pin edge.
 - Scan shift simulation through all sixteen chains of k16's final netlist (16 passed; the
   self-test with one tied scan input fails one chain).
@@ -187,6 +198,14 @@ Open (the clock target stands in `signoff/pending` with its figure and cause):
   saturated, and its class-0 PDUs are all committed before staging. `NUM_BEAMS` 24 is not in
   the sign-off bench; a copy of the RTL of 408c2a2 at 24 beams passed all twelve runs of the
   bench of commit 2788664 once at seed 1, built outside make with the command's own build line.
+- The link read taken twice is caught only with carrier A at an eighth of its rate (`late_link`,
+  class 0, one frame length); at 66 MHz the fill takes a PDU committed while the reader waits
+  at a page end only in a window of a few core cycles, and no run at full rate catches the
+  fault. `late_link` rests on the fill's settle delay and the reader's 16-word lead; its own
+  check fails if the window leaves its sweep. A reader start one cycle after a link grant,
+  whose discard rests on `link_wait` alone, is aimed at by no test, and by reasoning a fault
+  that removes `link_wait` from the discard would pass the bench. `shadow_hold` writes three
+  rows of each shadow plan over active plans of two entries.
 - By reasoning, the stop hold of the restart mend has a margin of about 9 to 22 ns when a frame
   request is accepted in the last cycle before a one-cycle carrier reset; no test covers it.
 - The fill rule that removed the one-byte gap offers a PDU committed during a frame 34 to 65
