@@ -23,8 +23,8 @@ sign-off command's Verilator line. Both copies passed all twelve runs at seed 1.
 Shadow plans
 ------------
 
-Every shadow write in the bench was followed by its activation before the next wrap, so a
-shadow that became active early gave the same frames. The new section ``shadow_hold`` writes
+No run let a wrap pass between a shadow write and its activation (the faulty copy passed them
+all), so a shadow that became active early gave the same frames. The new section ``shadow_hold`` writes
 three shadow rows and a length on both carriers without an activation and waits for eight
 frames on each carrier (four wraps of their two-entry plans). It then activates carrier A
 alone and waits for eight frames of carrier B, and ends with carrier B's activation. The frame
@@ -102,10 +102,17 @@ which changes only the bench, and ``make signoff BBF_THREADS=12`` rebuilt nothin
 
 Every figure that ``--record`` wrote to ``runs/signoff.csv`` equals k16's, and the second ECO
 round's report reads ``worst_slack_ns 0.320`` as in k16. Mutants are 26 of 30 and 20 of 20,
-with the same four survivors (6, 9, 18 and 24), and coverage is 99.249% of lines and 98.16% of
-branches, with the same twelve points uncovered. scan_shift passed 16 of 16 chains and xcheck
+with the four survivors of run b2 (6, 9, 18 and 24), and coverage is 99.249% of lines (1,322
+of 1,332) and 98.16% of branches (640 of 652), k16's percentages. scan_shift passed 16 of 16 chains and xcheck
 77. clock_targets gave k16's figures (core_clk 4.398 ns and 0.641 ns, scan_clk 4.660 ns and
 0.986 ns, both missed and listed in ``signoff/pending``).
+
+``signoff run signoff/bbf.toml --release -j 10 -D build=build/bbf --out
+build/bbf/signoff_release`` on the same build at a17ac5a, beside a CI dry run, gave::
+
+    SIGNOFF PASS bbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(``record``: 37 of 37 items).
 
 Not covered
 -----------

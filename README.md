@@ -27,8 +27,8 @@ figures that the command recorded for it. `signoff run signoff/bbf.toml --releas
 build gave SIGNOFF PASS with 30 checks, the recorded figures included (`record`, 37 of 37).
 Run k17 rebuilt that layout from an empty build folder in a clean clone of commit 24f2c61 (the
 same flow and RTL), and `make signoff` there with the bench of commit a17ac5a gave **SIGNOFF
-PASS bbf: 29 passed**, with every recorded figure equal to k16's
-(`runs/b3_shadow_link_tests.rst`).
+PASS bbf: 29 passed**, with every recorded figure equal to k16's, and `--release` on that build
+gave SIGNOFF PASS with 30 checks (`record`, 37 of 37; `runs/b3_shadow_link_tests.rst`).
 
 The hand-off views were written from k16 (`make views`; `make views-check` read them back),
 and the pin order (`doc/pin_order.rst`, the same positions as release 1.1), the clock and
@@ -143,10 +143,9 @@ Closed:
   +0.3201 ns where the sign-off read +0.3202 ns in k16; both rounds end at 0 router markers and
   0 antenna nets, and k16 needed no antenna buffer; no detailed route stopped on a pin without
   an access point in k5 to k16.
-- CI time: the CI run of the last landing (commit e2f29d7) passed in 1,062 s, within the aim of
-  20 minutes. Dry runs of `.ci/run` on clean clones exited 0 after 1,331 s (commit acaf1e8, 3
-  threads, beside the layout run) and 1,100 s (commit c85ec67, 12 threads; the commit after it
-  changes only this line).
+- CI time: the CI run of the last landing (commit 24f2c61) passed in 1,038 s, within the aim of
+  20 minutes. A dry run of `.ci/run` on a clean clone of commit d2a09eb exited 0 after 1,111 s
+  at 3 threads, beside a sign-off run at 10 (the commits after it change only documents).
 
 Open (the clock target stands in `signoff/pending` with its figure and cause):
 
